@@ -1,0 +1,578 @@
+.. ============================================================================
+.. plan.rst
+.. Invermere-FLM specification and implementation plan
+.. ============================================================================
+
+==============================
+Invermere-FLM Specification
+==============================
+
+1 Design
+========
+
+Invermere-FLM is the forward-link slot builder of a cdma2000 EV-DO base-station
+modem. It holds ``LANES`` lanes. Each lane builds the 2,048-chip slots of one
+sector-carrier and emits one complex chip every 84 cycles of the core clock
+(84 x 1.2288 Mcps = 103.2192 MHz). Every half-slot of 1,024 chips is laid out as
+follows.
+
+=============  ============  ======
+Chips in half  Field         Length
+=============  ============  ======
+0 to 399       data          400
+400 to 463     MAC           64
+464 to 559     pilot         96
+560 to 623     MAC           64
+624 to 1023    data          400
+=============  ============  ======
+
+A packet store writes turbo-coded bits from an AXI4-Stream port into the lane's
+512 x 32 SRAM, in 512-bit pages shared by the four interlaces, and returns page
+credits to the scheduler. A symbol mapper (QPSK, 8-PSK, 16-QAM) feeds the
+16-ary Walsh cover and sum, with 64-chip biorthogonal preamble covers. A MAC
+combiner applies per-index RPC and DRCLock gains from a 64-entry table and sums
+the 64-ary Walsh-covered symbols. A chip multiplexer selects pilot, MAC and
+data chips ahead of the quadrature PN spreader. Configuration is over APB3.
+
+The block is one flat level named ``flm`` on sky130_fd_sc_hd with one
+sky130_sram_2kbyte_1rw1r_32x512_8 macro per lane. ``LANES`` is a parameter of
+the top module, from 8 to 14, set by the sizing rule of section 12.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+=====  ===========================  ========  =========================================
+Clock  Period, func                 Shift     Contents
+=====  ===========================  ========  =========================================
+clk    9.688 ns (103.2192 MHz)      40 ns     lanes, ingress, RPC port, time base,
+                                              output stage, pass-through, core side of
+                                              the APB crossing
+pclk   20 ns (50 MHz)               40 ns     APB3 slave and its side of the crossing
+=====  ===========================  ========  =========================================
+
+The exact core period is 9.68812 ns, and the constraints use 9.688 ns. Setup
+uncertainty is 0.3 ns and hold uncertainty 0.05 ns. Setup is timed at
+ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% on-chip variation.
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-stage reset synchronizer of its own domain.
+
+=======  ======  ==========================================================
+Reset    Domain  Effect of this reset alone
+=======  ======  ==========================================================
+rst_n    clk     Lanes, packet stores, time base, ingress, RPC port and
+                 core registers return to reset. cb_tready is low, RPC
+                 words and cb_sync are ignored, chip_strobe is low and
+                 chip_data is zero. APB accesses to core registers complete
+                 in the access phase with PSLVERR. The APB slave keeps
+                 running. Gain table contents are not reset.
+presetn  pclk    The APB slave and its side of the crossing return to idle.
+                 The core keeps transmitting with its configuration.
+=======  ======  ==========================================================
+
+Each reset must be held low for at least 200 ns. This covers the reset
+synchronizer of its own domain, the two-stage synchronizer that carries the
+core reset state into pclk, and one full request and acknowledge cycle of the
+crossing. The held address, write data and read data of the crossing are in
+neither reset, so a reset of one side in mid-transfer cannot corrupt a
+register of the other side. After rst_n rises, the core side ignores a
+request that was already raised before it has seen the request low once.
+
+2.3 Modes
+---------
+
+In the functional mode (func) scan_en and scan_mode are 0. In scan shift
+mode (shift) both are 1, both clocks run at 25 MHz, the reset synchronizers
+are bypassed so that rst_n and presetn act from their pins, and every clock
+gate is enabled by its test input. Scan chains never mix clock domains, and no
+chain ends on the first stage of a synchronizer.
+
+3 Time Base
+===========
+
+The time base counts phase (0 to 83) within a chip, chip (0 to 2,047) within
+a slot and slot (0 to 15) within the 32,768-chip PN period. Its reading in a
+cycle is written (slot, chip, phase). The PN chip index is
+m = 2,048 x slot + chip, and the interlace of a slot is slot modulo 4.
+
+After rst_n the time base is unaligned. cb_sync is registered at the port. If
+cb_sync is high at the port in cycle t, the time base reads (0, 0, 0) in cycle
+t + 2 and is aligned from then on. Later pulses are compared with the
+expected boundary. A pulse in a cycle in which the time base reads
+(15, 2047, 82) is on the boundary and changes nothing. Any other pulse is
+counted in SYNC_MISS and ignored. Only rst_n clears the alignment.
+
+In this document a global cycle number G counts cycles of an aligned time base,
+G = 84 x m + phase, and wraps every 2,752,512 cycles.
+
+Lane k runs exactly k cycles behind lane 0. Its local time in cycle G is the
+time base reading of cycle G - k.
+
+4 Chip Output
+=============
+
+Lane k's output register loads chip m at the end of cycle G = 84 x (m + 1) + k
+and holds it until it loads chip m + 1. chip_strobe is high in every cycle
+G = 84 x (m + 1) + LANES with m >= 0, so in that cycle chip_data holds chip m
+of every lane. The first strobe after alignment therefore comes in cycle
+84 + LANES. chip_strobe is high in exactly one cycle of every 84.
+
+Lane k occupies chip_data[24k+11:24k] (I) and chip_data[24k+23:24k+12] (Q),
+both in two's complement.
+
+A lane that does not transmit a slot emits (0, 0) for all its chips.
+
+4.1 Chip values
+---------------
+
+Every chip is formed from an unspread value (I, Q), spread by the lane's PN
+chips pI and pQ (+1 for a PN bit of 0, -1 for a PN bit of 1) and saturated.
+
+    I_out = sat(I x pI - Q x pQ)
+
+    Q_out = sat(I x pQ + Q x pI)
+
+where sat() clamps to the range -2,048 to 2,047.
+
+===========  ================================================================
+Field        Unspread value (I, Q)
+===========  ================================================================
+pilot        (PILOT_LEVEL, 0)
+MAC          section 4.3
+preamble     (768 x v, 0), section 4.4
+data         (16 x DI, 16 x DQ), section 4.2
+idle data    (0, 0)
+===========  ================================================================
+
+4.2 Data chips
+--------------
+
+The 1,600 data chips of a slot are numbered j = 0 to 1,599 in slot order
+(slot chips 0 to 399, 624 to 1,423 less the MAC and pilot fields, and so on).
+They form 100 Walsh periods of 16 chips. Each period takes 16 symbols s(0) to
+s(15) from the packet's coded bits, M bits each (M = 2 for QPSK, 3 for 8-PSK,
+4 for 16-QAM). Symbol w takes the stream bits b0 to b(M-1) at stream positions
+p + M x w to p + M x w + M - 1, where p is the position of the period's first
+bit. Chip c (0 to 15) of the period is
+
+    DI(c) = sum over w of sI(w) x W16(w, c)
+
+    DQ(c) = sum over w of sQ(w) x W16(w, c)
+
+with the Walsh function W16(w, c) = (-1) to the power popcount(w AND c).
+
+The symbol maps are as follows. QPSK maps (b0, b1) to
+(3 - 6 x b0, 3 - 6 x b1). 16-QAM maps (b0, b1) to I and (b2, b3) to Q, each
+pair by the level table 00 to 3, 01 to 1, 11 to -1, 10 to -3. 8-PSK maps
+v = b0 + 2 x b1 + 4 x b2 to the point number n below, and n to (I, Q).
+
+====  ==  ==  ==  ==  ==  ==  ==  ==
+v     0   1   3   2   6   7   5   4
+n     0   1   2   3   4   5   6   7
+I     4   3   0   -3  -4  -3  0   3
+Q     0   3   4   3   0   -3  -4  -3
+====  ==  ==  ==  ==  ==  ==  ==  ==
+
+4.3 MAC chips
+-------------
+
+Each slot has four MAC bursts of 64 chips, at slot chips 400, 560, 1,424 and
+1,584. Chip c (0 to 63) of a burst, with RPC word r and gains gR and gD of
+the lane's gain table, is
+
+    I = sum over i of (1 - 2 x r[i]) x gR(i) x W64(i, c)
+
+    Q = sum over i of (1 - 2 x r[64 + i]) x gD(i) x W64(i, c)
+
+for MAC index i = 0 to 63, with W64(i, c) = (-1) to the power
+popcount(i AND c). Gains are unsigned 8-bit values. r[63:0] are the RPC bits
+and r[127:64] the DRCLock bits.
+
+4.4 Preamble chips
+------------------
+
+A packet whose header asks for a preamble of N chips (N = 0, 64, 128 or 256)
+replaces the first N data chips of its first slot with preamble chips. These
+periods take no coded bits. Preamble chip j uses the biorthogonal cover of the
+packet's MAC index u:
+
+    v(j) = (-1) to the power (u[0] XOR W(j)),
+
+where W(j) is 0 if W64(u[5:1], j mod 64) is +1 and 1 otherwise.
+
+4.5 PN sequences
+----------------
+
+The in-phase and quadrature PN sequences follow the recursions
+
+    i(n) = i(n-15) XOR i(n-10) XOR i(n-8) XOR i(n-7) XOR i(n-6) XOR i(n-2)
+
+    q(n) = q(n-15) XOR q(n-12) XOR q(n-11) XOR q(n-10) XOR q(n-9) XOR q(n-5)
+           XOR q(n-4) XOR q(n-3)
+
+of the characteristic polynomials x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
+x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1. Each has a single run
+of 14 zeros per 32,767 chips, and one zero is inserted after that run, giving
+a period of 32,768. The reference index 0 is the first chip (a one) after the
+run of 15 zeros, so the reference indices 32,753 to 32,767 are zeros.
+
+A lane with PN offset o (0 to 511, in units of 64 chips) uses the reference
+chips at index (m - 64 x o) modulo 32,768 for its chip m.
+
+5 Lane Control
+==============
+
+A lane is switched on by LANE_CTRL.ENABLE. The PN generator of an enabled lane
+first locks, which takes at most 33,000 cycles after alignment or after the
+enable reaches the core, whichever is later. The PN offset is taken when
+locking starts. Writing a new offset has no effect until the lane has been
+switched off and on again.
+
+Each slot n has a decision point in the cycle in which the lane's local time
+reads (n - 1, 2001, 0), with slot -1 meaning slot 15 of the previous period. A
+lane transmits slot n if, at that point, it is enabled and locked. A lane that
+is switched off stops at its next decision point and then unlocks. A lane
+enabled before cb_sync first transmits slot 1 after alignment.
+
+6 Packet Store
+==============
+
+6.1 Beats
+---------
+
+The coded-bit port is AXI4-Stream. A beat is taken when cb_tvalid and
+cb_tready are both high. cb_tdest names the lane, cb_tid the interlace and
+cb_tuser the beat kind.
+
+========  ==========  ========================================================
+cb_tuser  Kind        Use
+========  ==========  ========================================================
+0         data        64 coded bits of the packet being written on
+                      (lane, interlace)
+1         header      starts a packet, fields below
+2         terminate   ends a packet early, cb_tdata[0] is the packet tag
+3         reserved    dropped and counted
+========  ==========  ========================================================
+
+The header fields are in cb_tdata.
+
+=======  ============  ========================================================
+Bits     Field         Values
+=======  ============  ========================================================
+5:0      PAGES         pages reserved for the packet, 1 to 32
+6        TAG           packet tag, named again by a terminate beat
+8:7      MOD           0 QPSK, 1 8-PSK, 2 16-QAM, 3 reserved
+12:9     SLOTS         slots to transmit, minus one (1 to 16 slots)
+14:13    PREAMBLE      preamble length, 0, 64, 128 or 256 chips
+20:15    MAC_INDEX     MAC index u of the preamble cover
+63:21    reserved      ignored
+=======  ============  ========================================================
+
+Data beats follow the header, and cb_tlast marks the last data beat of the
+packet. Data beat d holds coded bits 64 x d to 64 x d + 63, bit 0 first. The
+packet length L is 64 times the number of data beats, at most 512 x PAGES.
+Beats of packets on different lanes and interlaces may be interleaved freely.
+
+6.2 Capacity and credits
+------------------------
+
+Each lane's store holds 32 pages of 512 bits (16 words of 32 bits), shared by
+its four interlaces. The scheduler holds one credit for each free page of each
+lane, starts with 32 per lane after rst_n, and sends a header only with
+credits for all its pages. The store reserves all the packet's pages when it
+takes the header, so packets written side by side can never fill the store
+between them. Four interlaces at once allow eight pages a packet, and a
+16-QAM single-slot packet (6,400 bits, 13 pages) leaves room for one more
+packet behind it.
+
+Pages are returned on cb_credit_valid, cb_credit_lane and cb_credit_pages. A
+return is valid for one cycle and names a lane and a count from 1 to 32.
+Returns from several lanes are merged in any order, and returns for one lane
+may be split or added together. Every freed page is returned within
+4 x LANES + 16 cycles.
+
+6.3 Interlaces and decision points
+----------------------------------
+
+Each interlace of a lane holds at most one packet in transmission and one
+waiting. The cutoff of slot n is the cycle in which the time base reads
+(n - 1, 2000, 0). At slot n's decision point (section 5), for the interlace
+i = n modulo 4 of a transmitting lane, the store acts in this order.
+
+1. A packet in transmission on i ends if it has transmitted all its slots, or
+   if a terminate for it was taken at the port at or before the cutoff. Its
+   pages are freed.
+2. If no packet is then in transmission on i, and the waiting packet's last
+   beat was taken at the port at or before the cutoff, the waiting packet
+   starts in slot n.
+3. The packet in transmission on i, if any, transmits slot n.
+
+A packet transmits its slots on its interlace only, every fourth slot. It
+continues through its coded bits from slot to slot and wraps to its first bit
+after bit L - 1. The preamble is sent in its first slot only. A slot of a
+transmitting lane with no packet in transmission on its interlace is idle:
+its data chips are zero, and its pilot and MAC fields are sent as usual.
+
+A terminate names the lane, interlace and tag of the packet in transmission,
+and ends it at the interlace's next decision point. A terminate for a packet
+that already has one pending is taken and changes nothing.
+
+6.4 Dropped beats
+-----------------
+
+A beat that cannot be stored is taken, dropped and counted in the lane's
+DROP_COUNT (or in BAD_LANE when cb_tdest is LANES or more):
+
+* a header with PAGES of 0 or over 32, MOD of 3, or cb_tlast high
+* a header that finds a waiting packet on its interlace (full), or fewer
+  free pages than PAGES
+* a data beat with no packet being written on its interlace, or beyond
+  512 x PAGES bits
+* a terminate whose tag does not match the packet in transmission on its
+  interlace, or with no packet in transmission
+* a beat of kind 3
+
+The pages of a dropped header are returned as credits (PAGES of them, none
+for PAGES of 0, and PAGES modulo 64 as sent for a count over 32).
+
+cb_tready is low during rst_n, while the time base is unaligned, and while a
+taken beat waits in the ingress skid buffer for the write buffer of its lane.
+A write buffer drains within 16 cycles, so one lane never stalls the stream
+for long.
+
+7 RPC and DRCLock Port
+======================
+
+rpc_valid marks one lane-tagged word per cycle. rpc_lane names the lane and
+rpc_data carries the RPC bits (63:0) and DRCLock bits (127:64) of MAC indices
+0 to 63.
+
+The deadline of lane k for a burst whose first chip is PN chip m0 is cycle
+G = 84 x m0 + 79 + k at the port. The window for that burst opens in the cycle
+G = 84 x (m1 + 64) + k, where m1 is the first chip of the lane's previous
+burst, or at alignment for the first burst. A word for lane k at the port
+within the window is taken, and the last one taken before the deadline is used
+for every chip of the burst. A word for lane k outside any window is dropped
+and counted in RPC_LATE. A transmitted burst whose window took no word repeats
+the last word taken and counts one in RPC_MISS. A word with rpc_lane of LANES
+or more is dropped and counted in BAD_RPC. A word at the deadline reaches the
+output register five cycles later, as its first MAC chip. Before alignment
+words are ignored. After rst_n the lane's word is zero.
+
+8 Gain Table
+============
+
+Each lane has 64 entries, each with an 8-bit RPC gain and an 8-bit DRCLock
+gain. A write to an entry is held in the lane's pending register and
+committed at the opening of the lane's next RPC window, or within 4 cycles
+while the time base is unaligned. Every chip of a burst therefore uses one
+set of gains. A write to a lane that already has one pending waits, with
+pready low, until the first is committed. A read of an entry that has a
+pending write returns the pending value. The table is not reset: software
+writes every entry before it enables the lane.
+
+9 Registers
+===========
+
+The APB3 slave decodes paddr[15:0]. Accesses are 32 bits wide. Every access
+except to ID crosses to the core clock, so pready is low for a few cycles of
+both clocks. An access to an unmapped address completes with PSLVERR, reads
+zero and writes nothing. While the core is in reset, accesses to core
+registers complete at once with PSLVERR.
+
+The global registers are listed below.
+
+=======  ===========  ======  ====================================================
+Address  Name         Access  Contents
+=======  ===========  ======  ====================================================
+0x0000   ID           R       0x464C_0000 + LANES, answered in the pclk domain
+0x0004   STATUS       R       bit 0 ALIGNED
+0x0008   SYNC_MISS    R/W1C   off-boundary cb_sync pulses
+0x000C   BAD_LANE     R/W1C   beats with cb_tdest of LANES or more
+0x0010   BAD_RPC      R/W1C   RPC words with rpc_lane of LANES or more
+0x0014   PILOT_LEVEL  R/W     bits 10:0, unsigned pilot amplitude, reset 512
+=======  ===========  ======  ====================================================
+
+The registers of lane k start at 0x1000 + 0x200 x k.
+
+======  ===========  ======  =====================================================
+Offset  Name         Access  Contents
+======  ===========  ======  =====================================================
+0x000   LANE_CTRL    R/W     bit 0 ENABLE, bits 24:16 PN offset, reset 0
+0x004   LANE_STATUS  R       bit 0 LOCKED, bit 1 ON (transmitting), bits 13:8
+                             free pages
+0x008   DROP_COUNT   R/W1C   dropped beats of this lane
+0x00C   RPC_LATE     R/W1C   RPC words outside the window
+0x010   RPC_MISS     R/W1C   bursts without a new RPC word
+0x100   GAIN[0..63]  R/W     at 0x100 + 4 x i, bits 7:0 RPC gain, bits 15:8
+                             DRCLock gain, not reset
+======  ===========  ======  =====================================================
+
+Counters are 16 bits wide and stop at 0xFFFF. A write of any value clears a
+counter (W1C here means write to clear). When a clear and an increment come in
+the same cycle, the clear wins and the increment is lost.
+
+10 Pass-Through
+===============
+
+samp_in[159:0] is carried to samp_out[159:0] through exactly two register
+stages of clk, without reset, so samp_out in cycle t + 2 equals samp_in in
+cycle t.
+
+11 Ports
+========
+
+The ports are grouped by interface. Budgets are external delays against the
+mean clock arrival at the port registers.
+
+======================  =================================================  =====  ==================
+Interface               Ports                                              Edge   Budget, base / B
+======================  =================================================  =====  ==================
+Coded bits              cb_tvalid, cb_tready, cb_tdata[63:0], cb_tlast,    north  4.4 ns
+                        cb_tdest[3:0], cb_tid[1:0], cb_tuser[1:0]
+Scheduler side band     cb_credit_valid, cb_credit_lane[3:0],              north  4.4 ns
+                        cb_credit_pages[5:0], cb_sync
+RPC and DRCLock         rpc_valid, rpc_lane[3:0], rpc_data[127:0]          north  4.4 ns
+APB3                    pclk, presetn, psel, penable, pwrite, paddr[15:0], north  8 ns of pclk
+                        pwdata[31:0], prdata[31:0], pready, pslverr
+Chip output             chip_data[24 x LANES - 1:0], chip_strobe           south  3.9 / 5.33 ns
+Pass-through in         samp_in[159:0]                                     west   3.9 / 4.85 ns
+Pass-through out        samp_out[159:0]                                    east   3.9 / 4.85 ns
+Core                    clk, rst_n                                         north  none
+Scan                    scan_en, scan_mode, scan_in[7:0], scan_out[7:0]    west,  30% of the period
+                                                                           east
+======================  =================================================  =====  ==================
+
+12 Units and Internal Interfaces
+================================
+
+12.1 Units
+----------
+
+The design is built from the units below. Each is one module in one file of
+rtl/.
+
+==============  ==========  ================================================  ===========
+Unit            Instances   Function                                          Region
+==============  ==========  ================================================  ===========
+flm             1           top level, parameter LANES                        
+flm_ingress     1           AXI4-Stream port register and skid buffer, beat   north strip
+                            steering, epoch tag, credit return merge, BAD_LANE
+flm_rpc_port    1           RPC port register (stage 0), BAD_RPC              north strip
+flm_apb         1           APB3 slave, request and acknowledge crossing,     north strip
+                            configuration bus, global registers
+flm_timebase    1           time base, cb_sync alignment, SYNC_MISS, lane     spine
+                            stagger
+flm_lane        LANES       one sector-carrier, lane registers                spine
+flm_pkt_store   per lane    write assembly, pages, descriptors, read          spine, at
+                            sequencer, early termination, credits             SRAM pins
+flm_sram        per lane    wrapper of the SRAM, port 0 only, read register   macro row
+flm_mapper      per lane    symbol maps, 16-ary Walsh sum, preamble cover     spine
+flm_mac         per lane    gain table and pending write, lane RPC register,  spine
+                            RPC window, two 64-term signed sums
+flm_chipmux     per lane    lane control and PN seek, PN generator, chip      spine
+                            selection, spreading, saturation, chip register
+flm_outstage    1           output registers (stage 5) and chip_strobe        south strip
+flm_samp_stage  2           one 160-bit pass-through register stage           south strip
+flm_clkgate     many        wrapper of sky130_fd_sc_hd__sdlclkp               local
+flm_sync        several     two-stage synchronizer                            local
+flm_reset_sync  2           reset synchronizer with scan bypass               local
+==============  ==========  ================================================  ===========
+
+12.2 Time bus
+-------------
+
+flm_timebase drives the global time registers tb_aligned, tb_slot[3:0],
+tb_chip[10:0], tb_phase[6:0] and tb_epoch. tb_epoch toggles at the end of
+every cutoff cycle, in which the time base reads (slot, 2000, 0). Lane k gets
+the same five signals delayed by exactly k cycles (lt_aligned, lt_slot,
+lt_chip, lt_phase, lt_epoch), from a register chain in flm_timebase. Lane 0's
+copy is the global time itself.
+
+12.3 Beat bus and credits
+-------------------------
+
+flm_ingress broadcasts taken beats to all lanes on registered signals
+beat_valid, beat_lane[3:0], beat_interlace[1:0], beat_kind[1:0], beat_last,
+beat_data[63:0] and beat_epoch, where beat_epoch is tb_epoch of the cycle in
+which the beat was taken at the port. beat_valid is high for one cycle per
+beat and only for a lane whose wr_ready was high in the cycle before. Lane k
+drives wr_ready high when its write buffer has room for two more beats.
+Beats for a lane of LANES or more are dropped in flm_ingress.
+
+Each lane drives credit_valid and credit_pages[6:0] for one cycle for every
+group of pages it frees or returns. flm_ingress adds them into a counter per
+lane and sends at most 32 pages per return, taking the lanes in turn.
+
+12.4 RPC bus
+------------
+
+flm_rpc_port registers rpc_valid, rpc_lane and rpc_data (stage 0) and
+broadcasts rpc_q_valid, rpc_q_lane[3:0] and rpc_q_data[127:0] to every lane.
+
+12.5 Configuration bus
+----------------------
+
+The core side of flm_apb drives cfg_valid, cfg_write, cfg_addr[15:0] and
+cfg_wdata[31:0]. cfg_valid rises with a request, stays high until the cycle
+after a responder's cfg_ack, and is then low for at least one cycle. Lane k
+responds to addresses 0x1000 + 0x200 x k to 0x11FF + 0x200 x k with a
+registered one-cycle cfg_ack, cfg_err and cfg_rdata[31:0], all zero when it
+does not respond, and answers each request exactly once. A gain write waits
+for the lane's pending register. The global registers are answered inside
+flm_apb, which also decodes unmapped addresses. flm_apb drives pilot_level[10:0]
+to every lane and collects the pulses sync_miss_pulse, bad_lane_pulse and
+bad_rpc_pulse.
+
+12.6 Inside a lane
+------------------
+
+The lane's local time reads (s, c, p) in the cycles named below. Lane k's chip
+register (stage 4) loads chip m at the end of local cycle (m, 83). flm_outstage
+loads lane k's output register when the global time reads phase k.
+
+The MAC pipeline of chip m of a burst is as follows.
+
+=====  =====================================  ======================================
+Stage  Register                               Loads at the end of local cycle
+=====  =====================================  ======================================
+0      RPC port register                      (m0, 79) for the word at the deadline
+1      lane RPC register                       (m0, 80), the last load for a burst
+2      sum stage A                            (m, 81)
+3      sum stage B                            (m, 82)
+4      lane chip register                     (m, 83)
+5      output register                        (m + 1, 0)
+=====  =====================================  ======================================
+
+The decision point of slot n is the local cycle (n - 1, 2001, 0). flm_chipmux
+drives lane_go, which is ENABLE and LOCKED, and holds lane_on, the value of
+lane_go taken at the last decision point, for the slot that follows it.
+
+flm_pkt_store feeds flm_mapper one descriptor per Walsh period of data chips.
+The mapper raises per_take for one cycle at local cycle (m - 16, 0) for each
+period whose first chip is slot chip m, that is 100 times a slot, whether the
+lane transmits or not. In that cycle the store holds per_kind[1:0] (0 idle,
+1 data, 2 preamble), per_mod[1:0], per_bits[63:0] (symbol w bit x at
+per_bits[M x w + x]), per_mac_index[5:0] and per_quarter[1:0] (the period's
+16-chip quarter of the 64-chip preamble cover). The store then prepares the
+next descriptor, and the next take comes at least 1,344 cycles later. The
+first take of slot n is at local cycle (n - 1, 2032, 0), after the decision
+point.
+
+Packets complete and terminates are matched to cutoffs by their beat_epoch. At
+every decision point the store marks as eligible each complete waiting packet
+and each pending terminate whose epoch differs from lt_epoch. Only eligible
+packets start and only eligible terminates end a packet.
+
+The SRAM is read and written on port 0 only. Its inputs are registered by the
+macro on the rising edge, read data leaves it after the falling edge, and
+flm_sram registers it on the next rising edge, so read data is valid two
+cycles after the store presents the address. Reads take priority over writes.
