@@ -576,3 +576,64 @@ The SRAM is read and written on port 0 only. Its inputs are registered by the
 macro on the rising edge, read data leaves it after the falling edge, and
 flm_sram registers it on the next rising edge, so read data is valid two
 cycles after the store presents the address. Reads take priority over writes.
+
+12.7 Module ports
+-----------------
+
+The module interfaces below are fixed. Names and widths must be used as
+written.
+
+.. code-block:: verilog
+
+    module flm_lane #(parameter LANE_INDEX = 0, parameter LANES = 12) (
+      input clk, input rst_n, input scan_en,
+      input lt_aligned, input [3:0] lt_slot, input [10:0] lt_chip, input [6:0] lt_phase, input lt_epoch,
+      input beat_valid, input [3:0] beat_lane, input [1:0] beat_interlace, input [1:0] beat_kind,
+      input beat_last, input [63:0] beat_data, input beat_epoch,
+      output wr_ready,
+      output credit_valid, output [6:0] credit_pages,
+      input rpc_q_valid, input [3:0] rpc_q_lane, input [127:0] rpc_q_data,
+      input cfg_valid, input cfg_write, input [15:0] cfg_addr, input [31:0] cfg_wdata,
+      output cfg_ack, output cfg_err, output [31:0] cfg_rdata,
+      input [10:0] pilot_level,
+      output [11:0] chip_i, output [11:0] chip_q );
+      (chip_i/chip_q are the lane chip register, stage 4. beat_valid is the broadcast; the lane filters beat_lane == LANE_INDEX. wr_ready is registered. cfg_* as the specification section 12.5; the lane answers its own address range only and drives zeros otherwise.)
+    
+    module flm_pkt_store (
+      input clk, input rst_n, input scan_en,
+      input lt_aligned, input [3:0] lt_slot, input [10:0] lt_chip, input [6:0] lt_phase, input lt_epoch,
+      input lane_go,                       // ENABLE and LOCKED; sampled at decision points
+      input beat_valid,                    // already filtered for this lane
+      input [1:0] beat_interlace, input [1:0] beat_kind, input beat_last, input [63:0] beat_data, input beat_epoch,
+      output wr_ready,
+      output credit_valid, output [6:0] credit_pages,
+      output drop_pulse,                   // one cycle per dropped beat (DROP_COUNT)
+      output [5:0] free_pages,             // 0..32, for LANE_STATUS
+      input per_take,
+      output [1:0] per_kind, output [1:0] per_mod, output [63:0] per_bits, output [5:0] per_mac_index, output [1:0] per_quarter );
+      (The take at local chip 2032 is always the first period of the next slot; 100 takes per slot. The store contains flm_sram, which wraps one sky130_sram_2kbyte_1rw1r_32x512_8 instance named u_macro; flm_sram ports: clk, scan_en? (not needed), csb (active-low select), web (active-low write), addr[8:0], wdata[31:0], rdata[31:0] (registered read data, valid two cycles after the address), with port 1 held off: csb1=1, clk1=0, addr1=0, wmask0=4'hF.)
+    
+    module flm_clkgate ( input clk, input enable, input test_enable, output gated_clk );   // instance of sky130_fd_sc_hd__sdlclkp named u_cell
+    module flm_sync #(parameter WIDTH = 1) ( input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q );   // two flops, reset to 0
+    module flm_reset_sync ( input clk, input rst_n_in, input scan_mode, output rst_n_out );   // two flops, D=1, async clear; scan_mode bypass: rst_n_out = scan_mode ? rst_n_in : synchronized
+    
+    Instance names in the top: u_ingress, u_rpc_port, u_apb, u_timebase, u_lane_<k> (generate block named g_lane[k] with instance u_lane), u_outstage, u_samp_stage_0, u_samp_stage_1, u_clk_reset_sync, u_pclk_reset_sync. Inside flm_lane: u_store (flm_pkt_store), u_mapper, u_mac, u_chipmux. Inside flm_pkt_store: u_sram (flm_sram).
+
+12.8 RTL conventions
+--------------------
+
+.. code-block:: text
+
+    RTL CONVENTIONS (all RTL authors):
+    - Verilog-2005 (.v) in /work/main/rtl/, one module per file named after the module, one statement per line, hand-written, pipelined for the 9.688 ns clock at ss_100C_1v60 (a full-adder level or a mux4 costs about 1.2 ns there; a stage has about 7.7 ns of logic and wire; keep every register-to-register path within about 6 full-adder levels or 14 simple gate levels, and less for paths that cross the die).
+    - Banner at the top of each file, exactly this form:
+      // ============================================================================
+      // flm_mac.v
+      // MAC combiner with gain table and signed sums
+      // ============================================================================
+    - No system tasks, no initial blocks, no `ifdef on a tool, no translate_off, no latches, no combinational loops, no tri-states. Ports are scalars or packed vectors. No parameters overridden except LANES at the top and LANE_INDEX/LANES on lanes.
+    - Resets: rst_n is the synchronized, active-low core reset (asynchronous assert in the flops: always @(posedge clk or negedge rst_n)). Reset every control register. Wide datapath registers that are always written before use may go without reset, but no control output may be unknown after reset.
+    - Clock gates only through the wrapper flm_clkgate: flm_clkgate u_gate (.clk(clk), .enable(enable), .test_enable(scan_en), .gated_clk(gated_clk)); (it wraps sky130_fd_sc_hd__sdlclkp: CLK, GATE, SCE, GCLK). At most one level of clock gating. Two-stage synchronizers only through flm_sync #(.WIDTH(n)) (.clk, .rst_n, .d, .q); reset synchronizers through flm_reset_sync (.clk, .rst_n_in, .scan_mode, .rst_n_out).
+    - Every cell serves the function: no padding logic, no debug logic.
+    - Lint each file with `verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL` and read it with `yosys -p "read_verilog -sv FILES; synth -top MODULE"` to check it synthesizes and to count cells. For your own unit simulations use verilator (--binary --timing) or iverilog, with a model of sky130_fd_sc_hd__sdlclkp from /work/main/tb/cells/sky130_fd_sc_hd__sdlclkp.v (written for project simulations only; never list it in design.json) and the SRAM's kit model $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v (it prints every access; use it, do not copy it). Unit testbenches are optional; if you keep one, put it under tests/unit/ and keep it short.
+    - The specification is /work/main/doc/plan.rst (sections 3 to 12; section 12 gives the unit interfaces). Follow it exactly; where it is silent, choose what users of such a block would expect and write your decision into your final report (do NOT edit doc/plan.rst; the lead keeps it). If you find a contradiction or an impossibility in it, report it and choose the least surprising reading.
