@@ -1,0 +1,20 @@
+// ============================================================================
+// flm_clkgate.v
+// Clock gate wrapper around the library cell
+// ============================================================================
+
+module flm_clkgate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_2 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
