@@ -5,17 +5,17 @@
 
 module flm_reset_sync (
     input  wire clk,
-    input  wire rst_n,
+    input  wire rst_n_in,
     input  wire scan_mode,
-    output wire rst_sync_n
+    output wire rst_n_out
 );
 
     reg stage1_q;
     reg stage2_q;
 
     // Asserted at once, released after two clock edges
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
             stage1_q <= 1'b0;
             stage2_q <= 1'b0;
         end else begin
@@ -25,6 +25,6 @@ module flm_reset_sync (
     end
 
     // The pin drives the reset directly in scan shift
-    assign rst_sync_n = scan_mode ? rst_n : stage2_q;
+    assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
 
 endmodule
