@@ -112,10 +112,10 @@ The pins lie on the edges below (Invermere-FLM Specification, section 13.5).
 =====  ====================================================================
 Edge   Pins
 =====  ====================================================================
-North  coded bits and side band, RPC with clk and rst_n at the middle,
-       APB3 to the east
-South  chip_data in lane order below the lanes, chip_strobe at the middle,
-       and in revision B samp_out[159:0]
+North  RPC west of the middle, clk and rst_n at the middle, coded bits
+       and side band east of it, APB3 farther east
+South  chip_data in lane order below the lanes, chip_strobe east of the
+       last lane, and in revision B samp_out[159:0]
 West   samp_in[159:0] near the south end, scan_en, scan_mode and
        scan_in[7:0] near the middle
 East   samp_out[159:0] near the south end (base only), scan_out[7:0]
@@ -131,14 +131,14 @@ block from the south in that revision.
 =======
 
 The supplies are vccd1 and vssd1. Their pins are the horizontal met5 straps
-of the block, 3.2 um wide, one of each supply every 60 um, running across the
+of the block, 3.2 um wide, one of each supply every 50 um, running across the
 full width. The chip grid joins them at the west and east die edges. The
 block's power is estimated at 100 mW at LANES = 10, of which the SRAMs take
 40 mW at 4 mW each (Invermere-FLM Specification, section 15).
 
 The block's limit is a static drop of 3% of 1.60 V on each rail, measured
-from the ends of its met5 straps, and the estimate is about 9 mV fed from
-both ends or 34 mV fed from one. The drops of the chip grid and of the block
+from the ends of its met5 straps, and the estimate is about 7 mV fed from
+both ends or 28 mV fed from one. The drops of the chip grid and of the block
 add, so the chip's IR-drop limit is shared between the two levels. The chip
 grid must hold the drop up to the block's strap ends within the chip's
 limit less the block's 3%.

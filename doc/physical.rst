@@ -81,9 +81,10 @@ South strip      240.00 um  0 to 240.00           240.00 um  flm_outstage, both
                                                              pins
 ===============  =========  ====================  =========  ==================================
 
-Macro origins are snapped to the row grid, which moves a region edge by less
-than one row. The lane logic of the planned cell area fills about 35% of the
-spine and channels at LANES = 10 and 37% at LANES = 8.
+The macro rows are snapped to a 6.9 um grid that the router reaches cleanly,
+which moves a region edge by less than 7 um. The channels between macros hold
+no logic, so the lane logic of the planned cell area fills about 38% of the
+spine at LANES = 10 and 49% at LANES = 8.
 
 13.3 Macros
 -----------
@@ -94,15 +95,14 @@ in the south row. A lane's store, mapper, MAC combiner and chip multiplexer
 are placed in the spine at its SRAM's pins, in the north half of the spine
 for the north row and in the south half for the south row. Column c starts at
 x = g + c x (683.10 + w), where g is the end gap and w the channel width of
-section 13.4 (g = 15.07 um and w = 64.80 um at LANES = 10, g = 15.00 um and
-w = 185.35 um at LANES = 8).
+section 13.4 (g = 16.10 um at both sizes, w = 64.29 um at LANES = 10 and
+184.61 um at LANES = 8).
 
 In orientation R0 the SRAM's port 0 pins lie on its south long edge and on
 its west short edge (addr0[8:2], csb0, web0, clk0). The port 1 pins lie on
 the north and east edges, except addr1[8:7] on the south edge, and only
-csb1, clk1 and addr1 are tied.
-The north row uses R0 and MY, so its long-edge pins face the spine. The south
-row uses MX and R180, which face them north. Macros are paired so that every
+csb1, clk1 and addr1 are tied. The north row uses R0 and MY, so its long-edge
+pins face the spine. The south row uses MX and R180, which face them north. Macros are paired so that every
 port 0 short edge opens on a channel and never on the core edge. The
 orientations are as follows.
 
@@ -117,8 +117,9 @@ Column  Lanes  North row  South row  Port 0 short-edge pins open on
 ======  =====  =========  =========  ==================================
 
 The end gaps at the west and east ends of each row face the port 1 short
-edges of the end macros. They are kept at 15 um or more for the tie cells of
-port 1 and for tap cells. Every macro has a placement halo of 5 um.
+edges of the end macros. They must be at least 15 um wide, for the tie cells
+of port 1 and for tap cells, and are set to 16.10 um (35 sites). Every macro
+has a placement halo of 1.38 um (three sites).
 
 13.4 Channels
 -------------
@@ -127,23 +128,23 @@ Channel j lies between columns j - 1 and j. Its width is
 
     w = (core width - columns x 683.10 - 2 x g) / (columns - 1),
 
-which gives (3,704.84 - 3,415.50 - 30.14) / 4 = 64.80 um at LANES = 10 and
-(3,318.44 - 2,732.40 - 30.00) / 3 = 185.35 um at LANES = 8.
+which gives (3,704.84 - 3,415.50 - 32.20) / 4 = 64.29 um at LANES = 10 and
+(3,318.44 - 2,732.40 - 32.20) / 3 = 184.61 um at LANES = 8.
 
 Signals cross a macro row on met2 (0.46 um pitch) and met4 (0.92 um pitch).
-One track of each layer is lost at each macro edge, and the met4 supply pair
-of the channel (section 15) covers six met4 tracks. The vertical capacity of
-one channel is as follows.
+One track of each layer is lost at each macro edge. The met4 supply straps of
+section 15 fall in a 64 um channel up to three times, and in a 185 um
+channel up to eight times, and cover three met4 tracks each. The vertical capacity of one channel is as follows.
 
 =================================  ==========  ==========
 Tracks per channel                 LANES = 10  LANES = 8
 =================================  ==========  ==========
-met2, width / 0.46 um              140         402
-met4, width / 0.92 um              70          201
-Usable met2                        138         400
-Usable met4                        62          193
-Usable in all                      200         593
-70% of usable                      140         415
+met2, width / 0.46 um              139         401
+met4, width / 0.92 um              69          200
+Usable met2                        137         399
+Usable met4, less supply straps    58          174
+Usable in all                      195         573
+70% of usable                      136         401
 =================================  ==========  ==========
 
 The north row carries every signal between the north strip and the spine.
@@ -168,58 +169,60 @@ Total                                                                     about 
 =============  ===============================================  ========  =========
 
 The pin order of section 13.5 and the placement of the north strip units
-spread these over the four channels as planned below. Each line includes
-about five scan crossings.
+spread these over the four channels as planned below. The RPC bus keeps to
+the two middle channels, which bounds its stage 1 wire (section 16.3). Each
+line includes about five scan crossings.
 
 =======  ================================================  =========  =========
 Channel  Planned use                                       Crossings  Of usable
 =======  ================================================  =========  =========
-1        beat bus, returns of columns 0 and 1              116        58%
-2        RPC bus bits 63:0 with rpc_q_valid and            98         49%
-         rpc_q_lane, returns of column 2, clock trunk,
+1        returns of columns 0 to 3                         77         39%
+2        RPC bus bits 63:0 with rpc_q_valid and            118        61%
+         rpc_q_lane, half the beat bus, clock trunk,
          reset, time base
-3        RPC bus bits 127:64, returns of column 3          87         44%
-4        configuration bus, pilot_level, read-back,        118        59%
+3        RPC bus bits 127:64, half the beat bus            106        54%
+4        configuration bus, pilot_level, read-back,        118        61%
          returns of column 4
 =======  ================================================  =========  =========
 
-The busiest channel stays under 70% of its 200 usable tracks. At LANES = 8
-the north row carries about 400 crossings in three channels of 593 usable
+The busiest channels stay under 70% of their 195 usable tracks. At LANES = 8
+the north row carries about 400 crossings in three channels of 573 usable
 tracks, which stays under 35% even if two channels carry all of it. The south
 row carries the 240 lane chip outputs, tb_phase, tb_aligned, clock, reset and
 scan links, about 270 in all. The chip outputs of column c leave through the
-channels on either side of it, which puts at most about 80 crossings (40%)
+channels on either side of it, which puts at most about 80 crossings (41%)
 in one channel.
 
 The check is a global route of the floorplan with the synthesized netlist,
 which reports the use of each channel against the 70% limit. The channels
-narrow as the cell area falls. Under 55.2 um the busiest planned channel
-passes 70%, which at LANES = 10 happens below 0.851 mm2 of cells, or below
-0.804 mm2 if the router spreads the crossings evenly.
+narrow as the cell area falls. Under 56.2 um the busiest planned channel
+passes 70%, which at LANES = 10 happens below 0.863 mm2 of cells, or below
+0.815 mm2 if the router spreads the crossings evenly.
 
-Each channel mouth has a soft placement blockage as wide as the channel and
-30 um deep, on both sides of the macro row edge. Global placement keeps
-cells out of it, while buffers from timing repair may still be placed there.
-The rest of a channel takes placement, chiefly the store logic at the short-
-edge pins of its SRAMs.
+Each channel has a soft placement blockage over its whole length, which
+reaches 10 um beyond each mouth into the strip or the spine. Global placement
+keeps cells out of it, while buffers from timing repair may still be placed
+there. The store logic that drives the short-edge pins of an SRAM stands in
+the spine at the channel's mouth.
 
 13.5 Pins
 ---------
 
 North and south pins are on met2 and west and east pins on met3, at least two
-tracks apart. The sides and order of the pins are as follows.
+tracks apart. Positions below are in die coordinates. The sides and order of
+the pins are as follows.
 
 =====  =============================================================  =====
 Edge   Pins, west to east or south to north                           Count
 =====  =============================================================  =====
-North  cb_tvalid, cb_tready, cb_tdata, cb_tlast, cb_tdest, cb_tid,    309
-       cb_tuser, cb_credit_valid, cb_credit_lane, cb_credit_pages,
-       cb_sync, then rpc_valid, rpc_lane, rpc_data[63:0], then clk
-       and rst_n at the middle, then rpc_data[127:64], then the APB3
-       pins from pclk to pslverr
+North  rpc_valid, rpc_lane and rpc_data within 620 um west of the     309
+       middle, clk at the middle with rst_n beside it, the coded
+       bits and the scheduler side band (cb_*) within 320 um east of
+       the middle, then the APB3 pins from 340 to 800 um east of the
+       middle
 South  chip_data of lane 0 to lane LANES - 1 in lane order, each      241
-       lane below its column, with chip_strobe at the middle
-       between lanes LANES/2 - 1 and LANES/2
+       lane below its column, then chip_strobe east of the last
+       lane
 West   samp_in[159:0] within the south strip, scan_en, scan_mode      170
        and scan_in[7:0] within the spine
 East   samp_out[159:0] within the south strip, scan_out[7:0] within   168
@@ -228,27 +231,29 @@ East   samp_out[159:0] within the south strip, scan_out[7:0] within   168
 
 The counts are for LANES = 10. At LANES = 8 the south edge has 193 pins. The
 samp pins lie at 1.36 um (two met3 tracks) and take 218 um of the south
-strip's 240 um.
+strip's 240 um. The 24 chip pins of a lane take a band of 70 um, and the two
+lanes of a column stand side by side in lane order from 20 um inside the
+column's west edge.
 
 A window of 500 um on the south edge is kept free of pins for the 160
-samp_out pins of revision B (section 17). It starts at two thirds of the core
-width, at x = 2,469.89 um at LANES = 10 and 2,212.29 um at LANES = 8, and
-lies in the east third of the edge. The chip pins of the column above the
-window are placed beside it. At LANES = 10 the pins of lanes 6 and 7 lie
-between 2,258.77 and 2,469.89 um and those of lanes 8 and 9 east of
-2,969.89 um. The 30 um of the south strip inside the window hold a soft
-placement blockage, so that revision B's output buffers find room without
-moving other cells.
+samp_out pins of revision B (section 17). It starts 10 um east of two thirds
+of the die width, at x = 2,487.25 um at LANES = 10 and 2,229.65 um at
+LANES = 8, and lies in the east third of the edge. A lane band that would
+fall in the window moves to 10 um east of it. At LANES = 10 no band meets the
+window, and at LANES = 8 the bands of lanes 6 and 7 move to 2,739.65 um. The
+30 um of the south strip inside the window hold a soft placement blockage, so
+that revision B's output buffers find room without moving other cells.
 
 13.6 Pass-Through
 -----------------
 
-The two samp register stages stand at one third and two thirds of the core
-width in the south strip, at x = 1,234.95 and 2,469.89 um at LANES = 10. The
-three segments (west pin to stage 1, stage 1 to stage 2, stage 2 to east pin)
-are each 1,234.95 + 5.52 = 1,240.47 um or less, under 1.3 mm. At
-the largest core of section 16.1 the segment is 1.247 mm, and at LANES = 8 it
-is 1.112 mm.
+The two samp register stages are placed in the south strip at one third and
+two thirds of the core width, 1,234.95 and 2,469.89 um from the core's west
+edge at LANES = 10. The second stage therefore lies just west of the
+revision B window. Each of the three segments (west pin to stage 1, stage 1
+to stage 2, stage 2 to east pin) is at most 1,234.95 + 5.52 = 1,240.47 um,
+under 1.3 mm. At the largest core of section 16.1 the segment is 1.247 mm,
+and at LANES = 8 it is 1.112 mm.
 
 14 Clock Tree
 =============
@@ -305,20 +310,19 @@ The supplies are vccd1 and vssd1. The grid is built from the layers below.
 Layer              Direction   Width     Pitch                     Extent
 =================  ==========  ========  ========================  ==========================
 met1 followpins    horizontal  0.48 um   2.72 um, every row        every row
-met4 straps        vertical    1.60 um   one vccd1 and vssd1 pair  strips and spine, one pair
-                                         every 150 um              in each channel, none over
-                                                                   macros
+met4 straps        vertical    1.60 um   one strap of each supply  strips, spine and channels,
+                                         every 50 um               none over macros
 met5 straps        horizontal  3.20 um   one strap of each supply  full core width, over
-                                         every 60 um, alternating  macros too
+                                         every 50 um               macros too
 =================  ==========  ========  ========================  ==========================
 
 Via stacks join the followpins to the met4 straps, and via4 joins the met4
 straps to the met5 straps at every crossing. Each SRAM has two vertical met4
 stripes of each supply along its short edges (vccd1 at 4.76 to 6.50 um and
 676.60 to 678.34 um, vssd1 at 1.36 to 3.10 um and 680.00 to 681.74 um from
-its west edge in R0). About seven met5 straps of each supply cross every
-macro, which gives 14 via4 arrays per supply per SRAM. The met4 straps take
-six of every 163 met4 tracks over the logic.
+its west edge in R0). Eight met5 straps of each supply cross every macro,
+which gives 16 via4 arrays per supply per SRAM. The met4 straps take six of
+every 54 met4 tracks over the logic.
 
 The current is estimated at LANES = 10 as follows.
 
@@ -333,14 +337,14 @@ Total                        100 mW  62.5 mA per rail at 1.60 V
 ===========================  ======  ============================================
 
 The limit is 3% of 1.60 V, 48 mV, on each rail. The met5 straps are fed at
-their west and east ends. Thirty straps of each supply share 62.5 mA, or
-2.08 mA each. A strap measures 0.0285 ohm/sq x 3,704.84 um / 3.20 um =
+their west and east ends. The 37 straps of each supply share 62.5 mA, or
+1.69 mA each. A strap measures 0.0285 ohm/sq x 3,704.84 um / 3.20 um =
 33.0 ohm, and with its current drawn evenly and fed from both ends the drop
-at its middle is I x R / 8 = 8.6 mV. The 60 um met4 segments between met5
+at its middle is I x R / 8 = 7.0 mV. The 50 um met4 segments between met5
 straps and the followpins between met4 straps add less than 0.2 mV each.
-The static drop is therefore about 9 mV (0.6%) per rail. Fed from one end
-only, a strap drops I x R / 2 = 34 mV (2.1%), still under the limit. At
-LANES = 8 the estimate is 51 mA and 7.0 mV. Sign-off measures the drop with
+The static drop is therefore about 7 mV (0.4%) per rail. Fed from one end
+only, a strap drops I x R / 2 = 28 mV (1.7%), still under the limit. At
+LANES = 8 the estimate is 51 mA and 5.7 mV. Sign-off measures the drop with
 the activity of the sustained workload and every SRAM at 4 mW.
 
 16 Sizing and Budgets
@@ -360,17 +364,17 @@ LANES  Core       Die         Result
 12     8.22 mm2   8.29 mm2    over 7 mm2
 11     7.54 mm2   7.61 mm2    over 7 mm2, and six macros (4,098.6 um) are wider
                               than the 3,884 um core
-10     6.86 mm2   6.92 mm2    fits, channels of 64.80 um
+10     6.86 mm2   6.92 mm2    fits, channels of 64.29 um
 9      6.19 mm2   6.25 mm2    five macros in one row leave four channels of
-                              18.0 um (48 usable tracks each), which fails the
-                              track check
-8      5.51 mm2   5.56 mm2    fits, channels of 185.35 um
+                              17.5 um (about 50 usable tracks each), which
+                              fails the track check
+8      5.51 mm2   5.56 mm2    fits, channels of 184.61 um
 =====  =========  ==========  ==================================================
 
 LANES = 10 is planned. It holds while the synthesized cell area lies between
-0.851 mm2, below which the north channels fail the track check, and
+0.863 mm2, below which the north channels fail the track check, and
 0.971 mm2, at which the die reaches 7 mm2. With 0.050 mm2 of shared units
-this is 0.080 to 0.092 mm2 per lane.
+this is 0.081 to 0.092 mm2 per lane.
 
 16.2 Port budgets
 -----------------
@@ -416,7 +420,7 @@ about 1.2 ns there. The stages of section 12.6 are budgeted as follows.
 =====  =========================================================  ========  ======
 Stage  Logic and wire ahead of the register                       Estimate  Spare
 =====  =========================================================  ========  ======
-1      lane compare and up to 2.5 mm of wire from the north       3.3 ns    4.4 ns
+1      lane compare and up to 2.8 mm of wire from the north       3.4 ns    4.3 ns
        strip to the lane
 2      sign from the RPC bit and the Walsh chip (0.8 ns), five    6.8 ns    0.9 ns
        levels of 3:2 compression (6.0 ns)
@@ -428,8 +432,9 @@ Stage  Logic and wire ahead of the register                       Estimate  Spar
 =====  =========================================================  ========  ======
 
 Stages 2 to 4 have no room for further logic. The stage 1 and stage 5 wires
-are short enough because the RPC port stands at the middle of the north edge
-and each lane's chip pins lie below its column.
+stay short because the RPC bus enters next to the middle of the north edge
+and crosses in the two middle channels, and because each lane's chip pins
+lie below its column.
 
 16.4 SRAM read path
 -------------------
