@@ -60,7 +60,7 @@ Die area                   6.923 mm2            5.561 mm2
 13.2 Regions
 ------------
 
-The core is divided into five regions, stacked from south to north. The
+The core is divided into five regions, stacked from north to south. The
 spine takes the height that remains, 1,852.32 - 150 - 2 x 416.54 - 240 =
 629.24 um at LANES = 10. Heights and vertical extents in core coordinates are
 as follows.
@@ -272,7 +272,7 @@ the trunk runs 0.83 mm straight down.
 The farthest sinks are at the corners of the core, 1,852 + 926 = 2.78 mm from
 the centre at LANES = 10. The tree reaches the strips through the channels.
 Its sinks are about 21,000 flip-flops and the clk0 pins of the SRAMs, which
-lie on the short edges in channels 1, 3 and 4. The tree has one level of
+lie on the short edges in channels 1, 3 and 4 (1 and 3 at LANES = 8). The tree has one level of
 clock gating. Every flm_clkgate cell is a leaf of the balanced distribution
 and drives only local buffers and flip-flops, never another gate.
 
