@@ -1,0 +1,216 @@
+// ============================================================================
+// flm_mapper.v
+// Symbol mapper, 16-ary Walsh sum and preamble cover
+// ============================================================================
+
+module flm_mapper (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        lt_aligned,
+    input  wire [10:0] lt_chip,
+    input  wire [6:0]  lt_phase,
+    output wire        per_take,
+    input  wire [1:0]  per_kind,
+    input  wire [1:0]  per_mod,
+    input  wire [63:0] per_bits,
+    input  wire [5:0]  per_mac_index,
+    input  wire [1:0]  per_quarter,
+    output reg  [11:0] data_i,
+    output reg  [11:0] data_q
+);
+
+    localparam KIND_DATA     = 2'd1;
+    localparam KIND_PREAMBLE = 2'd2;
+
+    localparam MOD_QPSK      = 2'd0;
+    localparam MOD_8PSK      = 2'd1;
+
+    // ------------------------------------------------------------------------
+    // Period schedule
+    // ------------------------------------------------------------------------
+
+    // Data periods start on chips that are multiples of 16 outside the MAC
+    // and pilot fields (400 to 623 of each half-slot).
+    wire [10:0] take_chip   = lt_chip + 11'd16;
+    wire [10:0] next_chip   = lt_chip + 11'd1;
+    wire        take_data   = (take_chip[9:0] < 10'd400) || (take_chip[9:0] >= 10'd624);
+    wire        next_data   = (next_chip[9:0] < 10'd400) || (next_chip[9:0] >= 10'd624);
+    wire [3:0]  next_column = next_chip[3:0];
+
+    assign per_take = lt_aligned && (lt_phase == 7'd0) && take_data && (take_chip[3:0] == 4'd0);
+
+    // The chip after the current one is summed in phases 1 to 16 and handed
+    // over at the end of phase 83.
+    wire        transfer    = lt_aligned && (lt_phase == 7'd0) && next_data && (next_column == 4'd0);
+    wire        accumulate  = (lt_phase >= 7'd1) && (lt_phase <= 7'd16);
+    wire [3:0]  symbol      = lt_phase[3:0] - 4'd1;
+    wire        chip_done   = lt_phase == 7'd83;
+
+    // ------------------------------------------------------------------------
+    // Descriptors
+    // ------------------------------------------------------------------------
+
+    // Symbols are put four bits apart at the take, so one 16:1 selection
+    // serves every modulation.
+    reg [63:0] spaced_bits;
+
+    integer index;
+
+    always @(*) begin
+        for (index = 0; index < 16; index = index + 1) begin
+            case (per_mod)
+                MOD_QPSK: spaced_bits[4*index +: 4] = {2'b00, per_bits[2*index +: 2]};
+                MOD_8PSK: spaced_bits[4*index +: 4] = {1'b0, per_bits[3*index +: 3]};
+                default:  spaced_bits[4*index +: 4] = per_bits[4*index +: 4];
+            endcase
+        end
+    end
+
+    wire take_clk;
+    wire transfer_clk;
+
+    flm_clkgate u_take_gate (
+        .clk         (clk),
+        .enable      (per_take),
+        .test_enable (scan_en),
+        .gated_clk   (take_clk)
+    );
+
+    flm_clkgate u_transfer_gate (
+        .clk         (clk),
+        .enable      (transfer),
+        .test_enable (scan_en),
+        .gated_clk   (transfer_clk)
+    );
+
+    reg [1:0]  next_kind;
+    reg [1:0]  next_mod;
+    reg [63:0] next_bits;
+    reg [5:0]  next_mac_index;
+    reg [1:0]  next_quarter;
+
+    always @(posedge take_clk or negedge rst_n) begin
+        if (!rst_n)
+            next_kind <= 2'd0;
+        else
+            next_kind <= per_kind;
+    end
+
+    always @(posedge take_clk) begin
+        next_mod       <= per_mod;
+        next_bits      <= spaced_bits;
+        next_mac_index <= per_mac_index;
+        next_quarter   <= per_quarter;
+    end
+
+    reg [1:0]  period_kind;
+    reg [1:0]  period_mod;
+    reg [63:0] period_bits;
+    reg [5:0]  period_mac_index;
+    reg [1:0]  period_quarter;
+
+    always @(posedge transfer_clk or negedge rst_n) begin
+        if (!rst_n)
+            period_kind <= 2'd0;
+        else
+            period_kind <= next_kind;
+    end
+
+    always @(posedge transfer_clk) begin
+        period_mod       <= next_mod;
+        period_bits      <= next_bits;
+        period_mac_index <= next_mac_index;
+        period_quarter   <= next_quarter;
+    end
+
+    // ------------------------------------------------------------------------
+    // Symbol maps
+    // ------------------------------------------------------------------------
+
+    wire [3:0] bits = period_bits[4*symbol +: 4];
+
+    reg signed [3:0] level_i;
+    reg signed [3:0] level_q;
+
+    always @(*) begin
+        case (period_mod)
+            MOD_QPSK: begin
+                level_i = bits[0] ? -4'sd3 : 4'sd3;
+                level_q = bits[1] ? -4'sd3 : 4'sd3;
+            end
+            MOD_8PSK: begin
+                case (bits[2:0])
+                    3'd0:    begin level_i =  4'sd4; level_q =  4'sd0; end
+                    3'd1:    begin level_i =  4'sd3; level_q =  4'sd3; end
+                    3'd2:    begin level_i = -4'sd3; level_q =  4'sd3; end
+                    3'd3:    begin level_i =  4'sd0; level_q =  4'sd4; end
+                    3'd4:    begin level_i =  4'sd3; level_q = -4'sd3; end
+                    3'd5:    begin level_i =  4'sd0; level_q = -4'sd4; end
+                    3'd6:    begin level_i = -4'sd4; level_q =  4'sd0; end
+                    default: begin level_i = -4'sd3; level_q = -4'sd3; end
+                endcase
+            end
+            default: begin
+                level_i = bits[0] ? (bits[1] ? -4'sd1 : -4'sd3) : (bits[1] ? 4'sd1 : 4'sd3);
+                level_q = bits[2] ? (bits[3] ? -4'sd1 : -4'sd3) : (bits[3] ? 4'sd1 : 4'sd3);
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Walsh sum
+    // ------------------------------------------------------------------------
+
+    wire negate = ^(symbol & next_column);
+
+    wire signed [7:0] term_i = negate ? -{{4{level_i[3]}}, level_i} : {{4{level_i[3]}}, level_i};
+    wire signed [7:0] term_q = negate ? -{{4{level_q[3]}}, level_q} : {{4{level_q[3]}}, level_q};
+
+    reg signed [7:0] sum_i;
+    reg signed [7:0] sum_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_i <= 8'sd0;
+            sum_q <= 8'sd0;
+        end else if (lt_phase == 7'd0) begin
+            sum_i <= 8'sd0;
+            sum_q <= 8'sd0;
+        end else if (accumulate) begin
+            sum_i <= sum_i + term_i;
+            sum_q <= sum_q + term_q;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Chip values
+    // ------------------------------------------------------------------------
+
+    // The preamble cover W64(u[5:1], j) ignores bit 5 of j, because u[5:1]
+    // has only five bits.
+    wire cover_bit = period_mac_index[0] ^ (^(period_mac_index[5:1] & {period_quarter[0], next_column}));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_i <= 12'd0;
+            data_q <= 12'd0;
+        end else if (chip_done) begin
+            case (period_kind)
+                KIND_DATA: begin
+                    data_i <= {sum_i, 4'd0};
+                    data_q <= {sum_q, 4'd0};
+                end
+                KIND_PREAMBLE: begin
+                    data_i <= cover_bit ? -12'sd768 : 12'sd768;
+                    data_q <= 12'd0;
+                end
+                default: begin
+                    data_i <= 12'd0;
+                    data_q <= 12'd0;
+                end
+            endcase
+        end
+    end
+
+endmodule
