@@ -79,8 +79,11 @@ set samp_in     [get_ports {samp_in[*]}]
 set samp_out    [get_ports {samp_out[*]}]
 set apb_in      [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
 set apb_out     [get_ports {prdata[*] pready pslverr}]
-set scan_in     [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_out    [get_ports {scan_out[*]}]
+# Scan chain 7 holds the pclk domain, the other chains the clk domain.
+set core_scan_in  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set apb_scan_in  [get_ports {scan_in[7]}]
+set apb_scan_out [get_ports {scan_out[7]}]
 
 if {$flm_mode eq "func"} {
     # coded bits, scheduler side band and RPC
@@ -108,33 +111,39 @@ if {$flm_mode eq "func"} {
     set_output_delay {*}$apb_ref -min 0.0 $apb_out
 
     # scan, 30% of the period
-    set_input_delay  {*}$core_ref -max [expr {0.3 * $core_period}] $scan_in
-    set_input_delay  {*}$core_ref -min 0.0 $scan_in
-    set_output_delay {*}$core_ref -max [expr {0.3 * $core_period}] $scan_out
-    set_output_delay {*}$core_ref -min 0.0 $scan_out
+    set_input_delay  {*}$core_ref -max [expr {0.3 * $core_period}] $core_scan_in
+    set_input_delay  {*}$core_ref -min 0.0 $core_scan_in
+    set_output_delay {*}$core_ref -max [expr {0.3 * $core_period}] $core_scan_out
+    set_output_delay {*}$core_ref -min 0.0 $core_scan_out
+    set_input_delay  {*}$apb_ref  -max [expr {0.3 * $apb_period}] $apb_scan_in
+    set_input_delay  {*}$apb_ref  -min 0.0 $apb_scan_in
+    set_output_delay {*}$apb_ref  -max [expr {0.3 * $apb_period}] $apb_scan_out
+    set_output_delay {*}$apb_ref  -min 0.0 $apb_scan_out
 } else {
     # every port, 30% of the shift period
     set shift_budget [expr {0.3 * $core_period}]
-    set core_in  [concat $coded_in $rpc_in $samp_in $scan_in]
-    set core_out [concat $coded_out $chip_out $samp_out $scan_out]
+    set core_in  [concat $coded_in $rpc_in $samp_in $core_scan_in]
+    set core_out [concat $coded_out $chip_out $samp_out $core_scan_out]
     set_input_delay  {*}$core_ref -max $shift_budget $core_in
     set_input_delay  {*}$core_ref -min 0.0           $core_in
     set_output_delay {*}$core_ref -max $shift_budget $core_out
     set_output_delay {*}$core_ref -min 0.0           $core_out
-    set_input_delay  {*}$apb_ref  -max $shift_budget $apb_in
-    set_input_delay  {*}$apb_ref  -min 0.0           $apb_in
-    set_output_delay {*}$apb_ref  -max $shift_budget $apb_out
-    set_output_delay {*}$apb_ref  -min 0.0           $apb_out
+    set apb_all_in  [concat $apb_in $apb_scan_in]
+    set apb_all_out [concat $apb_out $apb_scan_out]
+    set_input_delay  {*}$apb_ref  -max $shift_budget $apb_all_in
+    set_input_delay  {*}$apb_ref  -min 0.0           $apb_all_in
+    set_output_delay {*}$apb_ref  -max $shift_budget $apb_all_out
+    set_output_delay {*}$apb_ref  -min 0.0           $apb_all_out
 }
 
 # ------------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ------------------------------------------------------------------------------
-# clk and pclk are asynchronous. Their only paths are the APB request and
-# acknowledge synchronizers and the held address and data words, which are
-# stable while the synchronized request is in flight. One core period bounds
-# each path, so held words settle before the request is seen, and hold is
-# not checked between the clocks.
+# clk and pclk are asynchronous, in shift too. Their only paths are the APB
+# request and acknowledge synchronizers and the held address and data words,
+# which are stable while the synchronized request is in flight. One core
+# period bounds each path, so held words settle before the request is seen,
+# and hold is not checked between the clocks.
 set_max_delay 9.688 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk] ;# acknowledge, read data
 set_max_delay 9.688 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]  ;# request, held words
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]                      ;# asynchronous clocks

@@ -1,0 +1,158 @@
+# ------------------------------------------------------------------------------
+# Makefile : synthesis, layout, views and checks of flm
+# ------------------------------------------------------------------------------
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+LANES     ?= 10
+NUM_CORES ?= 8
+BUILD     ?= build
+RTL       ?= $(sort $(wildcard rtl/*.v))
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+MACRO_DIR := $(BUILD)/macro
+STAMPS    := $(BUILD)/stamps
+LOGS      := $(FLOW_DIR)/logs
+
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+
+export NUM_CORES
+export TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM).gds
+export LAYER_TECH    := $(PLATFORM_DIR)/sky130hd.lyt
+export SLOW_LIB      := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB      := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RCX_MAX       := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_MIN       := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+export SRAM_LEF      := $(abspath $(MACRO_DIR)/$(SRAM).lef)
+export SRAM_LIB      := $(abspath $(MACRO_DIR)/$(SRAM)_TT_1p8V_25C.lib)
+export SRAM_LIB_FAST := $(abspath $(MACRO_DIR)/$(SRAM)_TT_1p8V_25C_fast.lib)
+export FLOW_DIR      := $(abspath $(FLOW_DIR))
+export SYNTH_NETLIST := $(abspath $(SYNTH_DIR)/flm.v)
+
+FLOW_COMMON := flow/setup.tcl constraints/flm.sdc constraints/flm_func.sdc $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_FAST)
+hook         = $(wildcard flow/hooks/$(1).tcl)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route final views early ci-flow check-floorplan clean FORCE
+all: final
+
+# ------------------------------------------------------------------------------
+# Run-time copies of the SRAM views
+# ------------------------------------------------------------------------------
+# The LEF gets an antenna gate area on each input, so that the router
+# protects the nets into the macro. The Liberty loses the 0.04 ns slew limit
+# of the address and mask pins, which no cell meets; the SDC limit holds.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The fast corner needs the same view under a library name of its own.
+$(SRAM_LIB_FAST): $(SRAM_LIB)
+	sed '1,/^library/s/^library *( *\([^ )]*\) *)/library (\1_fast)/' $< > $@
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth: $(SYNTH_DIR)/flm.v
+
+$(STAMPS)/synth: FORCE $(SRAM_LIB)
+	scripts/stamp $@ LANES=$(LANES) -- $(RTL) $(SYNTH_SCRIPT) constraints/flm.sdc constraints/flm_func.sdc $(SRAM_LIB)
+
+$(SYNTH_DIR)/flm.v: $(STAMPS)/synth
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# Each stage restarts from the database that the one before saved, and runs
+# again only when the content of its inputs changes.
+define stage
+$(STAMPS)/$(1): FORCE $(FLOW_COMMON) $(2)
+	scripts/stamp $$@ -- $(FLOW_COMMON) $(2) flow/$(1).tcl $(3) $(call hook,$(1))
+
+$(FLOW_DIR)/$(4): $(STAMPS)/$(1)
+	mkdir -p $(LOGS)
+	$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+endef
+
+$(eval $(call stage,floorplan,$(SYNTH_DIR)/flm.v,flow/scan_swap.tcl,1_floorplan.odb))
+$(eval $(call stage,pdn,$(FLOW_DIR)/1_floorplan.odb,,2_pdn.odb))
+$(eval $(call stage,place,$(FLOW_DIR)/2_pdn.odb,flow/scan_stitch.tcl,3_place.odb))
+$(eval $(call stage,cts,$(FLOW_DIR)/3_place.odb,,4_cts.odb))
+$(eval $(call stage,route,$(FLOW_DIR)/4_cts.odb,,5_route.odb))
+
+# ------------------------------------------------------------------------------
+# Final database, GDS and picture
+# ------------------------------------------------------------------------------
+$(STAMPS)/finish: FORCE $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb
+	scripts/stamp $@ -- $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(call hook,finish)
+
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
+	mkdir -p $(LOGS)
+	$(PNR_RUN) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+	$(KLAYOUT_RUN) -r flow/merge_gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$(FLOW_DIR)/6_final.gds \
+	    -rd tech=$(LAYER_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	    2>&1 | tee $(LOGS)/gds.log
+	$(OPENROAD_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+floorplan: $(FLOW_DIR)/2_pdn.odb
+place:     $(FLOW_DIR)/3_place.odb
+cts:       $(FLOW_DIR)/4_cts.odb
+route:     $(FLOW_DIR)/5_route.odb
+final:     $(FLOW_DIR)/6_final.odb
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Each Liberty corner, the LEF and each mode's SDC come from a session of
+# their own, so that no corner's figures leak into another's view.
+VIEWS_DIR := $(BUILD)/views
+export VIEWS_DIR := $(abspath $(VIEWS_DIR))
+
+views: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(VIEWS_DIR) $(LOGS)
+	FLOW_CORNERS=ss VIEW=ss    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
+	FLOW_CORNERS=ff VIEW=ff    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
+	FLOW_CORNERS=ss VIEW=lef   $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
+	FLOW_CORNERS=ss VIEW=func  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_func.log
+	FLOW_CORNERS=ss VIEW=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift.log
+	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.ss.spef $(FLOW_DIR)/6_final.ff.spef $(VIEWS_DIR)/
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+FLOORPLAN_CHECK = scripts/check_floorplan --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --setup flow/setup.tcl
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/3_place.def --netlist $(SYNTH_DIR)/flm.v
+	! $(FLOORPLAN_CHECK) --def tests/cases/bad_floorplan.def --netlist tests/cases/bad_floorplan.v > $(LOGS)/bad_floorplan.log
+	grep -q "FAIL pin chip_strobe is on the north edge" $(LOGS)/bad_floorplan.log
+
+early: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF) run signoff/flm.toml --early $(FLOW_DIR)/3_place.def
+
+ci-flow: $(FLOW_DIR)/5_route.odb check-floorplan early
+	$(PNR_RUN) flow/check.tcl 2>&1 | tee $(LOGS)/check.log
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(MACRO_DIR) $(STAMPS) $(VIEWS_DIR)

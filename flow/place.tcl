@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------------
+# place.tcl : global placement, scan chains, repair and legalization
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/2_pdn.odb
+read_constraints
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+set place_density 0.60
+
+# A tie cell beside some cells breaks npc.2, so it keeps a site free each side.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Placement and scan chains
+# ------------------------------------------------------------------------------
+global_placement -density $place_density
+
+source $flow_dir/scan_stitch.tcl
+
+global_placement -density $place_density -incremental -timing_driven
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 3_place
+
+run_hook place
+save_stage 3_place
+write_def $build_dir/3_place.def

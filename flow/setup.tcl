@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------------------
+# setup.tcl : libraries, corners and wire models for every stage
+# ------------------------------------------------------------------------------
+set flow_dir   [file dirname [file normalize [info script]]]
+set build_dir  $::env(FLOW_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_thread_count $::env(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+# ss with max RC for setup, ff with min RC for hold; the SRAM has one view.
+# A view of one corner is written in a session of its own (FLOW_CORNERS).
+set corner_libs [dict create \
+    ss [list $::env(SLOW_LIB) $::env(SRAM_LIB)] \
+    ff [list $::env(FAST_LIB) $::env(SRAM_LIB_FAST)]]
+set corners {ss ff}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+set tie_cell    sky130_fd_sc_hd__conb_1
+set tap_cell    sky130_fd_sc_hd__tapvpwrvgnd_1
+set diode_cell  sky130_fd_sc_hd__diode_2
+set fill_cells  {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Rows stop this far from each macro; the macro grid keeps the same halo.
+set macro_halo  1.38
+
+set_dont_use {
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__clkdlybuf4s*
+}
+
+# ------------------------------------------------------------------------------
+# Layers and wire models
+# ------------------------------------------------------------------------------
+set signal_layers met1-met4
+set clock_layers  met3-met4
+
+# Estimates follow the max extraction rules, which the slow corner is timed with.
+set_extraction_rules_file $::env(RCX_MAX)
+
+# ------------------------------------------------------------------------------
+# Common steps
+# ------------------------------------------------------------------------------
+# Read the functional constraints. The flow leaves scan_en free, so that the
+# scan data paths get hold repair and the scan enable gets its buffer tree.
+# Its paths into the pclk chain are left to the shift mode's sign-off, where
+# both clocks run together at 40 ns; at the core period they would count as
+# a crossing.
+proc read_constraints {} {
+    global flow_dir
+    read_sdc $flow_dir/../constraints/flm_func.sdc
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+}
+
+proc connect_supplies {} {
+    add_global_connection -net vccd1 -pin_pattern {^VPWR$} -power
+    add_global_connection -net vccd1 -pin_pattern {^VPB$}  -power
+    add_global_connection -net vccd1 -pin_pattern {^vccd1$} -power
+    add_global_connection -net vssd1 -pin_pattern {^VGND$} -ground
+    add_global_connection -net vssd1 -pin_pattern {^VNB$}  -ground
+    add_global_connection -net vssd1 -pin_pattern {^vssd1$} -ground
+    global_connect
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+proc report_stage {name} {
+    global report_dir
+    report_worst_slack -max -digits 3 > $report_dir/$name.slack.rpt
+    report_worst_slack -min -digits 3 >> $report_dir/$name.slack.rpt
+    report_tns -digits 3 >> $report_dir/$name.slack.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/$name.hold.rpt
+    report_design_area > $report_dir/$name.area.rpt
+}
+
+# An optional ECO hook for each stage, sourced after the stage's own steps.
+proc run_hook {name} {
+    global flow_dir
+    set hook $flow_dir/hooks/$name.tcl
+    if {[file exists $hook]} {
+        source $hook
+    }
+}
