@@ -185,12 +185,13 @@ module flm_pkt_store (
   wire        header_accept  = is_header && !header_bad && !header_full && !header_short;
   wire        header_drop    = is_header && !header_accept;
 
-  // An overlong packet still closes at its last beat, whose data is dropped.
+  // A last beat beyond the page count is dropped like any other, so that
+  // packet never completes and keeps its pages until rst_n.
   wire [8:0]  beats          = wait_beats[w];
   wire        data_open      = wait_valid[w] && !wait_complete[w];
   wire        data_full      = beats == {wait_pages[w], 3'b000};
   wire        data_accept    = is_data && data_open && !data_full;
-  wire        data_close     = is_data && data_open && head_last;
+  wire        data_close     = data_accept && head_last;
   wire        data_drop      = is_data && !data_accept;
 
   wire        term_match     = tx_active[w] && tx_tag[w] == head_data[0];
