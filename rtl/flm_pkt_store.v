@@ -416,8 +416,10 @@ module flm_pkt_store (
         end
 
         READ_LINK: begin
-          per_mod_q    <= rd_mod;
-          per_mac_q    <= tx_mac[c];
+          if (ctx_on) begin
+            per_mod_q <= rd_mod;
+            per_mac_q <= tx_mac[c];
+          end
           if (!ctx_on) begin
             per_kind_q <= PERIOD_IDLE;
             read_state <= READ_IDLE;
@@ -612,7 +614,9 @@ module flm_pkt_store (
     end else begin
       sram_csb  <= !(read_request || write_now);
       sram_web  <= !write_now;
-      sram_addr <= read_request ? read_addr : write_addr;
+      if (read_request || write_now) begin
+        sram_addr <= read_request ? read_addr : write_addr;
+      end
       if (write_now) begin
         write_entry <= queue_out;
         write_upper <= head_state == HEAD_WORD1;
@@ -648,7 +652,9 @@ module flm_pkt_store (
       drop_q         <= 1'b0;
     end else begin
       credit_valid_q <= freeing || (header_drop && header_pages != 6'd0);
-      credit_pages_q <= decide_act ? {1'b0, tx_pages[d]} : {1'b0, header_pages};
+      if (freeing || header_drop) begin
+        credit_pages_q <= freeing ? {1'b0, tx_pages[d]} : {1'b0, header_pages};
+      end
       drop_q         <= beat_drop;
     end
   end

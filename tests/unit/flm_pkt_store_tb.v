@@ -179,6 +179,10 @@ module flm_pkt_store_tb;
         end
       end
     end
+    if (rst_n && ^{wr_ready, credit_valid, credit_pages, drop_pulse, free_pages, per_kind, per_mod, per_bits, per_mac_index, per_quarter} === 1'bx) begin
+      $display("ERROR cycle %0d: unknown output", cycle);
+      errors = errors + 1;
+    end
     if (credit_valid) begin
       credits_seen = credits_seen + credit_pages;
     end
