@@ -193,6 +193,9 @@ module flm_mac (
     // relies on that bias.
     wire [16:0] stage_b_rows [0:3];
 
+    // Kept widths of the ten stage A rows, row 0 in the low bits
+    localparam [49:0] STAGE_A_WIDTHS = {5'd12, 5'd17, 5'd13, 5'd12, 5'd12, 5'd12, 5'd13, 5'd12, 5'd12, 5'd12};
+
     genvar side;
     genvar row;
     genvar term;
@@ -289,12 +292,28 @@ module flm_mac (
             assign rows_5[8*17 +: 2*17] = rows_4[12*17 +: 2*17];
 
             // Sum stage A register (stage 2)
-            reg [10*17-1:0] stage_a_rows;
-            reg [7:0]       stage_a_signs;
+            // Only row 8 carries the constant row. The others have zero upper
+            // bits by construction (12 or 13 bits wide), which are not kept.
+            reg [7:0] stage_a_signs;
 
-            always @(posedge clk) begin
-                stage_a_rows  <= rows_5;
+            always @(posedge clk)
                 stage_a_signs <= signs[62:55];
+
+            wire [10*17-1:0] stage_a_rows;
+
+            for (row = 0; row < 10; row = row + 1) begin : g_stage_a
+                localparam [4:0] WIDTH = STAGE_A_WIDTHS[row*5 +: 5];
+
+                reg [WIDTH-1:0] kept;
+
+                always @(posedge clk)
+                    kept <= rows_5[row*17 +: WIDTH];
+
+                if (WIDTH == 17) begin : g_full
+                    assign stage_a_rows[row*17 +: 17] = kept;
+                end else begin : g_narrow
+                    assign stage_a_rows[row*17 +: 17] = {{(17-WIDTH){1'b0}}, kept};
+                end
             end
 
             // Level 6, 10 to 7 rows
