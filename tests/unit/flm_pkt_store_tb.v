@@ -82,16 +82,16 @@ module flm_pkt_store_tb;
   // Packet model
   // ==========================================================================
 
-  reg  [63:0] bits_of  [0:12*256-1];
-  integer     pages_of [0:11];
-  integer     mod_of   [0:11];
-  integer     slots_of [0:11];
-  integer     pre_of   [0:11];
-  integer     mac_of   [0:11];
-  integer     tag_of   [0:11];
-  integer     beats_of [0:11];
-  integer     done_at  [0:11];
-  integer     pos_of   [0:11];
+  reg  [63:0] bits_of  [0:16*256-1];
+  integer     pages_of [0:15];
+  integer     mod_of   [0:15];
+  integer     slots_of [0:15];
+  integer     pre_of   [0:15];
+  integer     mac_of   [0:15];
+  integer     tag_of   [0:15];
+  integer     beats_of [0:15];
+  integer     done_at  [0:15];
+  integer     pos_of   [0:15];
 
   integer     waiting  [0:3];
   integer     sending  [0:3];
@@ -143,6 +143,7 @@ module flm_pkt_store_tb;
   integer     period;
   integer     p;
   integer     width;
+  integer     x;
   reg  [63:0] expect_bits;
   always @(posedge clk) begin
     if (per_take) begin
@@ -168,8 +169,8 @@ module flm_pkt_store_tb;
       end else begin
         width = 32 + 16 * mod_of[p];
         expect_bits = 64'd0;
-        for (k = 0; k < width; k = k + 1) begin
-          expect_bits[k] = bits_of[256 * p + (pos_of[p] + k) % (64 * beats_of[p]) / 64][(pos_of[p] + k) % 64];
+        for (x = 0; x < width; x = x + 1) begin
+          expect_bits[x] = bits_of[256 * p + (pos_of[p] + x) % (64 * beats_of[p]) / 64][(pos_of[p] + x) % 64];
         end
         pos_of[p] = (pos_of[p] + width) % (64 * beats_of[p]);
         data_checked = data_checked + 1;
@@ -186,7 +187,7 @@ module flm_pkt_store_tb;
     if (credit_valid) begin
       credits_seen = credits_seen + credit_pages;
     end
-    if (u_dut.read_request && u_dut.head_state != 0) begin
+    if (u_dut.read_request && (u_dut.head_state != 0 || u_dut.data_accept)) begin
       collisions = collisions + 1;
     end
     if (drop_pulse) begin
@@ -309,6 +310,7 @@ module flm_pkt_store_tb;
   integer d;
   integer t;
   integer round;
+  integer base;
   initial begin
     for (k = 0; k < 4; k = k + 1) begin
       waiting[k] = NONE;
@@ -425,23 +427,25 @@ module flm_pkt_store_tb;
       errors = errors + 1;
     end
 
-    // three rounds of four 6-page packets, written side by side, use every
-    // page and take most of them back from the free list
-    for (round = 0; round < 3; round = round + 1) begin
-      while (sending[0] != NONE || sending[1] != NONE || sending[2] != NONE || sending[3] != NONE || waiting[0] != NONE || waiting[1] != NONE || waiting[3] != NONE) begin
+    // rounds of 4-page packets written side by side while others are sent,
+    // so that reads meet writes and pages come back from the free list
+    for (round = 0; round < 6; round = round + 1) begin
+      while (waiting[0] != NONE || waiting[1] != NONE || waiting[3] != NONE) begin
         @(posedge clk);
       end
+      repeat (round) @(posedge clk);
+      base = 8 + 4 * (round % 2);
       for (k = 0; k < 4; k = k + 1) begin
-        define(8 + k, 6, (k + round) % 3, k % 2, 0, k, round % 2, 41 + 2 * k);
+        define(base + k, 4, (k + round) % 3, k % 2, 0, k, round % 2, 25 + 2 * k);
       end
-      header(8, 0, 1);
-      header(9, 1, 1);
-      header(11, 3, 1);
-      header(10, 2, 0);
-      for (d = 0; d < 47; d = d + 1) begin
+      header(base, 0, 1);
+      header(base + 1, 1, 1);
+      header(base + 3, 3, 1);
+      header(base + 2, 2, 0);
+      for (d = 0; d < 31; d = d + 1) begin
         for (k = 0; k < 4; k = k + 1) begin
-          if (k != 2 && d < beats_of[8 + k]) begin
-            data(8 + k, k, d);
+          if (k != 2 && d < beats_of[base + k]) begin
+            data(base + k, k, d);
           end
         end
       end
