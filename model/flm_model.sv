@@ -1,0 +1,816 @@
+// ============================================================================
+// flm_model.sv
+// Reference model of the forward-link slot builder
+// ============================================================================
+
+package flm_model_pkg;
+
+  localparam int     MAX_LANES     = 14;
+  localparam int     CHIP_CYCLES   = 84;
+  localparam int     SLOT_CHIPS    = 2048;
+  localparam int     PN_LENGTH     = 32768;
+  localparam longint SLOT_CYCLES   = 172032;
+  localparam longint PN_CYCLES     = 2752512;
+  localparam int     STORE_PAGES   = 32;
+  localparam int     LOCK_CYCLES   = 33000;
+  localparam int     DECISION_CHIP = 2001;
+  localparam int     CUTOFF_CHIP   = 2000;
+  localparam int     COUNTER_MAX   = 16'hFFFF;
+
+  // Beat kinds
+  localparam int KIND_DATA      = 0;
+  localparam int KIND_HEADER    = 1;
+  localparam int KIND_TERMINATE = 2;
+
+  function automatic int burst_offset(int position);
+    case (position)
+      0:       return 400;
+      1:       return 560;
+      2:       return 1424;
+      default: return 1584;
+    endcase
+  endfunction
+
+  function automatic longint burst_first_chip(longint burst);
+    return SLOT_CHIPS * (burst / 4) + burst_offset(int'(burst % 4));
+  endfunction
+
+  function automatic int parity6(int value);
+    return $countones(value & 63) & 1;
+  endfunction
+
+  function automatic int saturate12(int value);
+    if (value > 2047)
+      return 2047;
+    if (value < -2048)
+      return -2048;
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Packet
+  // ==========================================================================
+
+  class flm_packet;
+    int         interlace;
+    int         pages;
+    int         tag;
+    int         modulation;
+    int         slots;
+    int         preamble;
+    int         mac_index;
+    bit [63:0]  beats[$];
+    bit         complete;
+    longint     last_cycle;
+    int         slots_sent;
+    longint     stream_pos;
+    bit         terminate_pending;
+    longint     terminate_cycle;
+
+    function int coded_bit(longint position);
+      longint length;
+      longint p;
+      int word;
+      int index;
+      bit [63:0] data;
+      length = 64 * beats.size();
+      p = position % length;
+      word = int'(p / 64);
+      index = int'(p % 64);
+      data = beats[word];
+      return int'(data[index]);
+    endfunction
+
+    function int bits_per_symbol();
+      return modulation + 2;
+    endfunction
+  endclass
+
+  class flm_slot_record;
+    bit        transmitted;
+    flm_packet packet;
+    longint    stream_pos;
+    int        preamble;
+  endclass
+
+  class flm_credit;
+    longint due;
+    int     pages;
+  endclass
+
+  // ==========================================================================
+  // Lane
+  // ==========================================================================
+
+  class flm_lane_model;
+    int     index;
+
+    // control and PN lock
+    bit     enable;
+    int     offset_register;
+    int     offset_used;
+    bit     locking;
+    longint lock_start;
+
+    // packet store
+    int             free_pages;
+    flm_packet      transmitting[4];
+    flm_packet      waiting[4];
+    flm_slot_record slots[longint];
+
+    // credits
+    flm_credit credits_due[$];
+    longint    credits_freed;
+    longint    credits_returned;
+    longint    credits_owed;
+
+    // RPC and gains
+    bit [127:0]      window_word[longint];
+    bit [127:0]      burst_word[longint];
+    bit [1023:0]     burst_gains[longint];
+    bit [127:0]      last_word;
+    longint          next_deadline_burst;
+    longint          next_opening_burst;
+    bit [15:0]       gains[64];
+    bit              pending_valid;
+    int              pending_entry;
+    bit [15:0]       pending_value;
+    longint          pending_commit;
+    longint          last_commit;
+
+    // counters
+    int drop_count;
+    int rpc_late;
+    int rpc_miss;
+
+    function new(int index);
+      this.index = index;
+      foreach (gains[i])
+        gains[i] = 16'h0;
+      reset();
+    endfunction
+
+    function void reset();
+      enable = 0;
+      offset_register = 0;
+      offset_used = 0;
+      locking = 0;
+      lock_start = 0;
+      free_pages = STORE_PAGES;
+      for (int i = 0; i < 4; i++) begin
+        transmitting[i] = null;
+        waiting[i] = null;
+      end
+      slots.delete();
+      credits_due.delete();
+      credits_freed = 0;
+      credits_returned = 0;
+      credits_owed = 0;
+      window_word.delete();
+      burst_word.delete();
+      burst_gains.delete();
+      last_word = '0;
+      next_deadline_burst = 0;
+      next_opening_burst = 0;
+      pending_valid = 0;
+      last_commit = -1;
+      drop_count = 0;
+      rpc_late = 0;
+      rpc_miss = 0;
+    endfunction
+
+    function longint opening(longint burst);
+      if (burst == 0)
+        return 0;
+      return CHIP_CYCLES * (burst_first_chip(burst - 1) + 64) + index;
+    endfunction
+
+    function longint deadline(longint burst);
+      return CHIP_CYCLES * burst_first_chip(burst) + 79 + index;
+    endfunction
+
+    function longint decision_point(longint slot);
+      return CHIP_CYCLES * (SLOT_CHIPS * (slot - 1) + DECISION_CHIP) + index;
+    endfunction
+
+    function bit slot_transmitted(longint slot);
+      if (!slots.exists(slot))
+        return 0;
+      return slots[slot].transmitted;
+    endfunction
+
+    function bit [1023:0] gain_vector();
+      bit [1023:0] vector;
+      for (int i = 0; i < 64; i++)
+        vector[16 * i +: 16] = gains[i];
+      return vector;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Block
+  // ==========================================================================
+
+  class flm_model;
+    int  lanes;
+    bit  aligned;
+    int  pilot_level;
+    int  sync_miss;
+    int  bad_lane;
+    int  bad_rpc;
+    int  errors;
+    int  ambiguous;
+
+    bit  pn_i[PN_LENGTH];
+    bit  pn_q[PN_LENGTH];
+
+    flm_lane_model lane[MAX_LANES];
+
+    function new(int lanes);
+      this.lanes = lanes;
+      for (int k = 0; k < MAX_LANES; k++)
+        lane[k] = new(k);
+      build_pn();
+      errors = 0;
+      ambiguous = 0;
+      reset();
+    endfunction
+
+    // Core reset, gain table kept
+    function void reset();
+      aligned = 0;
+      pilot_level = 512;
+      sync_miss = 0;
+      bad_lane = 0;
+      bad_rpc = 0;
+      for (int k = 0; k < MAX_LANES; k++)
+        lane[k].reset();
+    endfunction
+
+    function void complain(string text);
+      $display("MODEL MISMATCH %s", text);
+      errors++;
+    endfunction
+
+    function void note_ambiguous(string text);
+      $display("MODEL AMBIGUOUS %s", text);
+      ambiguous++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // PN reference sequences
+    // ------------------------------------------------------------------------
+
+    function void build_pn();
+      bit x[];
+      bit y[];
+      int start_i;
+      int start_q;
+      x = new[2 * PN_LENGTH + 32];
+      y = new[2 * PN_LENGTH + 32];
+      for (int n = 0; n < 15; n++) begin
+        x[n] = (n == 0);
+        y[n] = (n == 0);
+      end
+      for (int n = 15; n < x.size(); n++) begin
+        x[n] = x[n-15] ^ x[n-10] ^ x[n-8] ^ x[n-7] ^ x[n-6] ^ x[n-2];
+        y[n] = y[n-15] ^ y[n-12] ^ y[n-11] ^ y[n-10] ^ y[n-9] ^ y[n-5] ^ y[n-4] ^ y[n-3];
+      end
+      start_i = find_zero_run(x);
+      start_q = find_zero_run(y);
+      for (int t = 0; t < PN_LENGTH; t++) begin
+        pn_i[t] = (t < PN_LENGTH - 15) ? x[start_i + t] : 1'b0;
+        pn_q[t] = (t < PN_LENGTH - 15) ? y[start_q + t] : 1'b0;
+      end
+    endfunction
+
+    // Index of the first bit after the run of 14 zeros
+    function int find_zero_run(bit bits[]);
+      int run;
+      run = 0;
+      for (int n = 0; n < bits.size(); n++) begin
+        if (bits[n] == 0) begin
+          run++;
+        end else begin
+          if (run == 14)
+            return n;
+          run = 0;
+        end
+      end
+      complain("no zero run in PN recursion");
+      return 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Time base
+    // ------------------------------------------------------------------------
+
+    function void align();
+      aligned = 1;
+      for (int k = 0; k < lanes; k++) begin
+        if (lane[k].enable) begin
+          lane[k].locking = 1;
+          lane[k].lock_start = 0;
+          lane[k].offset_used = lane[k].offset_register;
+        end
+      end
+    endfunction
+
+    // cb_sync in global cycle g (only called while aligned)
+    function void sync_pulse(longint g);
+      if ((g % PN_CYCLES) != PN_CYCLES - 2)
+        sync_miss = bump(sync_miss);
+    endfunction
+
+    function int bump(int counter);
+      return (counter >= COUNTER_MAX) ? COUNTER_MAX : counter + 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Configuration, called with the APB start and end in global cycles
+    // ------------------------------------------------------------------------
+
+    function void lane_control(int k, bit [31:0] value, longint g_start, longint g_end);
+      bit new_enable;
+      new_enable = value[0];
+      check_decision_free(k, g_start, g_end, "LANE_CTRL write");
+      lane[k].offset_register = int'(value[24:16]);
+      if (new_enable && !lane[k].enable && aligned) begin
+        lane[k].locking = 1;
+        lane[k].lock_start = g_end;
+        lane[k].offset_used = lane[k].offset_register;
+      end
+      if (!new_enable)
+        lane[k].locking = 0;
+      lane[k].enable = new_enable;
+    endfunction
+
+    function void check_decision_free(int k, longint g_start, longint g_end, string what);
+      longint slot;
+      if (!aligned)
+        return;
+      slot = (g_start - lane[k].decision_point(1)) / SLOT_CYCLES + 1;
+      if (g_start < lane[k].decision_point(1))
+        slot = 1;
+      if (lane[k].decision_point(slot) < g_start)
+        slot++;
+      if (lane[k].decision_point(slot) <= g_end)
+        note_ambiguous($sformatf("%s on lane %0d spans the decision point of slot %0d", what, k, slot));
+    endfunction
+
+    function longint first_opening_after(int k, longint g);
+      longint burst;
+      burst = 0;
+      if (g >= 0)
+        burst = (g / (CHIP_CYCLES * SLOT_CHIPS)) * 4;
+      if (burst > 0)
+        burst = burst - 1;
+      while (lane[k].opening(burst) <= g)
+        burst++;
+      return burst;
+    endfunction
+
+    // A gain write is acknowledged once it sits in the pending register, at some
+    // cycle between the start of the access and its end. It then waits for the
+    // first window opening after that cycle.
+    function void gain_write(int k, int entry, bit [15:0] value, longint g_start, longint g_end);
+      longint earliest;
+      longint burst_early;
+      longint burst_late;
+      if (!aligned) begin
+        lane[k].gains[entry] = value;
+        lane[k].pending_valid = 0;
+        return;
+      end
+      earliest = g_start;
+      if (lane[k].pending_valid && lane[k].pending_commit >= g_start)
+        earliest = lane[k].pending_commit;
+      if (lane[k].pending_valid && lane[k].pending_commit > g_end)
+        complain($sformatf("lane %0d took a second gain write at %0d before committing the first at %0d",
+                           k, g_end, lane[k].pending_commit));
+      burst_early = first_opening_after(k, earliest);
+      burst_late = first_opening_after(k, g_end);
+      if (burst_early != burst_late)
+        note_ambiguous($sformatf("gain write on lane %0d from %0d to %0d spans a window opening", k, g_start, g_end));
+      lane[k].pending_valid = 1;
+      lane[k].pending_entry = entry;
+      lane[k].pending_value = value;
+      lane[k].pending_commit = lane[k].opening(burst_late);
+    endfunction
+
+    function bit [15:0] gain_read(int k, int entry);
+      if (lane[k].pending_valid && lane[k].pending_entry == entry)
+        return lane[k].pending_value;
+      return lane[k].gains[entry];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // RPC port
+    // ------------------------------------------------------------------------
+
+    function void rpc_word(longint g, int k, bit [127:0] data);
+      longint burst;
+      if (!aligned)
+        return;
+      if (k >= lanes) begin
+        bad_rpc = bump(bad_rpc);
+        return;
+      end
+      burst = lane[k].next_deadline_burst;
+      if (g >= lane[k].opening(burst) && g <= lane[k].deadline(burst))
+        lane[k].window_word[burst] = data;
+      else
+        lane[k].rpc_late = bump(lane[k].rpc_late);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Coded-bit port
+    // ------------------------------------------------------------------------
+
+    function void beat(longint g, int k, int interlace, int kind, bit last, bit [63:0] data);
+      flm_packet packet;
+      int pages;
+      if (k >= lanes) begin
+        bad_lane = bump(bad_lane);
+        return;
+      end
+
+      case (kind)
+        KIND_HEADER: begin
+          pages = int'(data[5:0]);
+          if (pages == 0 || pages > 32 || data[8:7] == 3 || last
+              || lane[k].waiting[interlace] != null || lane[k].free_pages < pages) begin
+            drop(k);
+            if (pages > 0)
+              free(k, pages, g + 4 * lanes + 16 + 20);
+            return;
+          end
+          packet = new();
+          packet.interlace = interlace;
+          packet.pages = pages;
+          packet.tag = int'(data[6]);
+          packet.modulation = int'(data[8:7]);
+          packet.slots = int'(data[12:9]) + 1;
+          case (data[14:13])
+            0: packet.preamble = 0;
+            1: packet.preamble = 64;
+            2: packet.preamble = 128;
+            default: packet.preamble = 256;
+          endcase
+          packet.mac_index = int'(data[20:15]);
+          packet.complete = 0;
+          packet.slots_sent = 0;
+          packet.stream_pos = 0;
+          packet.terminate_pending = 0;
+          lane[k].free_pages -= pages;
+          lane[k].waiting[interlace] = packet;
+        end
+
+        KIND_DATA: begin
+          packet = lane[k].waiting[interlace];
+          if (packet == null || packet.complete || packet.beats.size() >= 8 * packet.pages) begin
+            drop(k);
+            return;
+          end
+          packet.beats.push_back(data);
+          if (last) begin
+            packet.complete = 1;
+            packet.last_cycle = g;
+          end
+        end
+
+        KIND_TERMINATE: begin
+          packet = lane[k].transmitting[interlace];
+          if (packet == null || packet.tag != int'(data[0])) begin
+            drop(k);
+            return;
+          end
+          if (!packet.terminate_pending) begin
+            packet.terminate_pending = 1;
+            packet.terminate_cycle = g;
+          end
+        end
+
+        default:
+          drop(k);
+      endcase
+    endfunction
+
+    function void drop(int k);
+      lane[k].drop_count = bump(lane[k].drop_count);
+    endfunction
+
+    // Frees are kept in order of their due cycle
+    function void free(int k, int pages, longint due);
+      flm_credit credit;
+      int n;
+      credit = new();
+      credit.due = due;
+      credit.pages = pages;
+      n = lane[k].credits_due.size();
+      while (n > 0 && lane[k].credits_due[n - 1].due > due)
+        n--;
+      lane[k].credits_due.insert(n, credit);
+      lane[k].credits_freed += pages;
+    endfunction
+
+    // Returned pages must never run ahead of freed ones, and must catch up by
+    // each free's due cycle.
+    function void credit_return(longint g, int k, int pages);
+      if (k >= lanes) begin
+        complain($sformatf("credit return for lane %0d at %0d", k, g));
+        return;
+      end
+      lane[k].credits_returned += pages;
+      if (lane[k].credits_returned > lane[k].credits_freed)
+        complain($sformatf("lane %0d has returned %0d pages by %0d, only %0d were freed",
+                           k, lane[k].credits_returned, g, lane[k].credits_freed));
+    endfunction
+
+    function void credit_check(longint g);
+      flm_credit credit;
+      for (int k = 0; k < lanes; k++) begin
+        while (lane[k].credits_due.size() > 0 && lane[k].credits_due[0].due < g) begin
+          credit = lane[k].credits_due.pop_front();
+          lane[k].credits_owed += credit.pages;
+        end
+        if (lane[k].credits_returned < lane[k].credits_owed) begin
+          complain($sformatf("lane %0d has returned %0d pages by %0d, %0d were due",
+                             k, lane[k].credits_returned, g, lane[k].credits_owed));
+          lane[k].credits_returned = lane[k].credits_owed;
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Per-cycle events: decision points, window openings, deadlines
+    // ------------------------------------------------------------------------
+
+    function void cycle(longint g);
+      if (!aligned)
+        return;
+      for (int k = 0; k < lanes; k++) begin
+        opening_event(g, k);
+        deadline_event(g, k);
+        decision_event(g, k);
+      end
+    endfunction
+
+    function void opening_event(longint g, int k);
+      longint burst;
+      burst = lane[k].next_opening_burst;
+      if (g != lane[k].opening(burst))
+        return;
+      if (lane[k].pending_valid && lane[k].pending_commit <= g) begin
+        lane[k].gains[lane[k].pending_entry] = lane[k].pending_value;
+        lane[k].pending_valid = 0;
+        lane[k].last_commit = g;
+      end
+      lane[k].burst_gains[burst] = lane[k].gain_vector();
+      lane[k].next_opening_burst = burst + 1;
+    endfunction
+
+    function void deadline_event(longint g, int k);
+      longint burst;
+      burst = lane[k].next_deadline_burst;
+      if (g != lane[k].deadline(burst))
+        return;
+      if (lane[k].window_word.exists(burst)) begin
+        lane[k].last_word = lane[k].window_word[burst];
+        lane[k].window_word.delete(burst);
+      end else if (lane[k].slot_transmitted(burst / 4)) begin
+        lane[k].rpc_miss = bump(lane[k].rpc_miss);
+      end
+      lane[k].burst_word[burst] = lane[k].last_word;
+      lane[k].next_deadline_burst = burst + 1;
+    endfunction
+
+    function void decision_event(longint g, int k);
+      longint slot;
+      longint cutoff;
+      int interlace;
+      bit go;
+      flm_packet packet;
+      flm_slot_record record;
+
+      if (g < lane[k].decision_point(1))
+        return;
+      if ((g - lane[k].decision_point(1)) % SLOT_CYCLES != 0)
+        return;
+      slot = (g - lane[k].decision_point(1)) / SLOT_CYCLES + 1;
+      cutoff = CHIP_CYCLES * (SLOT_CHIPS * (slot - 1) + CUTOFF_CHIP);
+      interlace = int'(slot % 4);
+
+      go = lane[k].enable && lane[k].locking;
+      if (go && g < lane[k].lock_start + LOCK_CYCLES) begin
+        note_ambiguous($sformatf("lane %0d may not have locked by slot %0d", k, slot));
+        go = 0;
+      end
+
+      record = new();
+      record.transmitted = go;
+      record.packet = null;
+      record.preamble = 0;
+      lane[k].slots[slot] = record;
+      if (!go)
+        return;
+
+      packet = lane[k].transmitting[interlace];
+      if (packet != null) begin
+        if (packet.slots_sent >= packet.slots || (packet.terminate_pending && packet.terminate_cycle <= cutoff)) begin
+          lane[k].free_pages += packet.pages;
+          free(k, packet.pages, g + 4 * lanes + 16);
+          lane[k].transmitting[interlace] = null;
+        end
+      end
+
+      packet = lane[k].waiting[interlace];
+      if (lane[k].transmitting[interlace] == null && packet != null)
+        if (packet.complete && packet.last_cycle <= cutoff) begin
+          lane[k].transmitting[interlace] = packet;
+          lane[k].waiting[interlace] = null;
+        end
+
+      packet = lane[k].transmitting[interlace];
+      if (packet != null) begin
+        record.packet = packet;
+        record.stream_pos = packet.stream_pos;
+        record.preamble = (packet.slots_sent == 0) ? packet.preamble : 0;
+        packet.stream_pos += (100 - record.preamble / 16) * 16 * packet.bits_per_symbol();
+        packet.slots_sent++;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Chip values
+    // ------------------------------------------------------------------------
+
+    // Expected output of lane k for chip m, counted from alignment
+    function void chip(int k, longint m, output int chip_i, output int chip_q);
+      longint slot;
+      int in_slot;
+      int half;
+      int h;
+      int value_i;
+      int value_q;
+      int pn_index;
+      int sign_i;
+      int sign_q;
+
+      chip_i = 0;
+      chip_q = 0;
+      if (m < 0)
+        return;
+      slot = m / SLOT_CHIPS;
+      in_slot = int'(m % SLOT_CHIPS);
+      if (!lane[k].slot_transmitted(slot))
+        return;
+
+      half = in_slot / 1024;
+      h = in_slot % 1024;
+      if (h < 400 || h >= 624) begin
+        data_chip(k, slot, 800 * half + ((h < 400) ? h : h - 224), value_i, value_q);
+      end else if (h < 464 || h >= 560) begin
+        mac_chip(k, slot * 4 + 2 * half + ((h < 464) ? 0 : 1), (h < 464) ? h - 400 : h - 560, value_i, value_q);
+      end else begin
+        value_i = pilot_level;
+        value_q = 0;
+      end
+
+      pn_index = int'(((m % PN_LENGTH) - 64 * lane[k].offset_used + 4 * PN_LENGTH) % PN_LENGTH);
+      sign_i = pn_i[pn_index] ? -1 : 1;
+      sign_q = pn_q[pn_index] ? -1 : 1;
+      chip_i = saturate12(value_i * sign_i - value_q * sign_q);
+      chip_q = saturate12(value_i * sign_q + value_q * sign_i);
+    endfunction
+
+    function void mac_chip(int k, longint burst, int c, output int value_i, output int value_q);
+      bit [127:0] word;
+      bit [1023:0] table_bits;
+      int walsh;
+      value_i = 0;
+      value_q = 0;
+      if (!lane[k].burst_word.exists(burst) || !lane[k].burst_gains.exists(burst)) begin
+        complain($sformatf("lane %0d burst %0d has no word or gains", k, burst));
+        return;
+      end
+      word = lane[k].burst_word[burst];
+      table_bits = lane[k].burst_gains[burst];
+      for (int i = 0; i < 64; i++) begin
+        walsh = parity6(i & c) ? -1 : 1;
+        value_i += (word[i] ? -1 : 1) * int'(table_bits[16 * i +: 8]) * walsh;
+        value_q += (word[64 + i] ? -1 : 1) * int'(table_bits[16 * i + 8 +: 8]) * walsh;
+      end
+    endfunction
+
+    function void data_chip(int k, longint slot, int j, output int value_i, output int value_q);
+      flm_slot_record record;
+      flm_packet packet;
+      int period;
+      int c;
+      int bits;
+      longint position;
+      int symbol_i;
+      int symbol_q;
+      int walsh;
+      int u;
+
+      value_i = 0;
+      value_q = 0;
+      record = lane[k].slots[slot];
+      packet = record.packet;
+      if (packet == null)
+        return;
+
+      if (j < record.preamble) begin
+        u = packet.mac_index;
+        walsh = parity6((u >> 1) & (j % 64));
+        value_i = 768 * (((u & 1) ^ walsh) ? -1 : 1);
+        return;
+      end
+
+      period = (j - record.preamble) / 16;
+      c = j % 16;
+      bits = packet.bits_per_symbol();
+      for (int w = 0; w < 16; w++) begin
+        position = record.stream_pos + longint'(period) * 16 * bits + bits * w;
+        map_symbol(packet, position, symbol_i, symbol_q);
+        walsh = parity6(w & c) ? -1 : 1;
+        value_i += symbol_i * walsh;
+        value_q += symbol_q * walsh;
+      end
+      value_i *= 16;
+      value_q *= 16;
+    endfunction
+
+    function void map_symbol(flm_packet packet, longint position, output int symbol_i, output int symbol_q);
+      int b0;
+      int b1;
+      int b2;
+      int b3;
+      int v;
+      int n;
+      int points_i[8];
+      int points_q[8];
+      int point_of[8];
+      points_i = '{4, 3, 0, -3, -4, -3, 0, 3};
+      points_q = '{0, 3, 4, 3, 0, -3, -4, -3};
+      point_of = '{0, 1, 3, 2, 7, 6, 4, 5};
+      b0 = packet.coded_bit(position);
+      b1 = packet.coded_bit(position + 1);
+      case (packet.modulation)
+        0: begin
+          symbol_i = 3 - 6 * b0;
+          symbol_q = 3 - 6 * b1;
+        end
+        1: begin
+          b2 = packet.coded_bit(position + 2);
+          v = b0 + 2 * b1 + 4 * b2;
+          n = point_of[v];
+          symbol_i = points_i[n];
+          symbol_q = points_q[n];
+        end
+        default: begin
+          b2 = packet.coded_bit(position + 2);
+          b3 = packet.coded_bit(position + 3);
+          symbol_i = qam_level(b0, b1);
+          symbol_q = qam_level(b2, b3);
+        end
+      endcase
+    endfunction
+
+    function int qam_level(int first, int second);
+      case ({first[0], second[0]})
+        2'b00:   return 3;
+        2'b01:   return 1;
+        2'b11:   return -1;
+        default: return -3;
+      endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Statistics
+    // ------------------------------------------------------------------------
+
+    function int idle_slots(longint first_slot, longint last_slot);
+      int count;
+      count = 0;
+      for (int k = 0; k < lanes; k++)
+        for (longint s = first_slot; s <= last_slot; s++)
+          if (lane[k].slot_transmitted(s) && lane[k].slots[s].packet == null)
+            count++;
+      return count;
+    endfunction
+
+    function int transmitted_slots(longint first_slot, longint last_slot);
+      int count;
+      count = 0;
+      for (int k = 0; k < lanes; k++)
+        for (longint s = first_slot; s <= last_slot; s++)
+          if (lane[k].slot_transmitted(s))
+            count++;
+      return count;
+    endfunction
+  endclass
+
+endpackage

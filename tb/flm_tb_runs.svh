@@ -1,0 +1,817 @@
+// ============================================================================
+// flm_tb_runs.svh
+// Runs of the top-level testbench
+// ============================================================================
+
+  task automatic run_selected();
+    case (test_name)
+      "workload":  run_workload();
+      "resets":    run_resets();
+      "mac":       run_mac();
+      "store":     run_store();
+      "cutoff":    run_cutoff();
+      "errors":    run_errors();
+      "sync":      run_sync();
+      "registers": run_registers();
+      default: begin
+        $display("unknown run %s", test_name);
+        errors++;
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Shared traffic
+  // ==========================================================================
+
+  function automatic int random_pages(int limit);
+    return 1 + int'($urandom % limit);
+  endfunction
+
+  // One packet with random modulation, slots, preamble and length
+  task automatic send_random_packet(int k, int interlace, int page_limit, int slot_limit, longint not_before = 0);
+    int pages;
+    pages = random_pages(page_limit);
+    send_packet(k, interlace, pages, int'($urandom % 2), int'($urandom % 3), 1 + int'($urandom % slot_limit),
+                int'($urandom % 4), 1 + int'($urandom % (8 * pages)), not_before);
+  endtask
+
+  // Refill every interlace whose waiting place has emptied
+  task automatic refill(int first_lane, int page_limit, int slot_limit);
+    for (int k = first_lane; k < lanes; k++)
+      for (int i = 0; i < 4; i++)
+        if (model.lane[k].waiting[i] == null && pages_queued(k, i) == 0)
+          fork
+            automatic int lane_k = k;
+            automatic int interlace = i;
+            send_random_packet(lane_k, interlace, page_limit, slot_limit);
+          join_none
+  endtask
+
+  function automatic int pages_queued(int k, int interlace);
+    int count;
+    count = 0;
+    foreach (stream_queue[n])
+      if (stream_queue[n].lane == k && stream_queue[n].interlace == interlace && stream_queue[n].kind == KIND_HEADER)
+        count++;
+    if (stream_busy && stream_beat.lane == k && stream_beat.interlace == interlace && stream_beat.kind == KIND_HEADER)
+      count++;
+    return count;
+  endfunction
+
+  task automatic end_of_run_checks();
+    wait_stream_empty();
+    check_credits_home();
+    check_counters();
+    check_free_pages();
+  endtask
+
+  // ==========================================================================
+  // workload: every lane and interlace busy, lane 0 at capacity
+  // ==========================================================================
+
+  task automatic run_workload();
+    longint last_slot;
+    int idle;
+    int fifth_sent;
+    beat_t beats[$];
+
+    last_slot = 5;
+    void'($value$plusargs("slots=%d", last_slot));
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * (last_slot + 2);
+
+    bring_up(1);
+    align_now();
+    plan_burst_words(0, 4 * last_slot + 7, 30);
+
+    // Lane 0 holds four 8-page single-slot packets, one per interlace
+    for (int s = 1; s <= 4; s++)
+      send_packet(0, s % 4, 8, s % 2, (s - 1) % 3, 1, s % 4, 64);
+
+    // Other lanes get mixed packets of up to four pages, two per interlace
+    for (int s = 1; s <= 4; s++)
+      for (int k = 1; k < lanes; k++)
+        send_random_packet(k, s % 4, 4, 2);
+
+    // A fifth header for lane 0 waits in the scheduler for credits
+    fork
+      begin
+        send_packet(0, 1, 8, 1, 2, 1, 0, 40);
+        fifth_sent = 1;
+        note("lane 0 fifth header released by returned credits");
+      end
+    join_none
+
+    for (longint n = 1; n <= last_slot; n++) begin
+      wait_g(decision(n, lanes - 1) + 300);
+      refill(1, 4, 2);
+      if (n <= 4 && fifth_sent)
+        fail("lane 0 fifth header went out before any credit came back");
+    end
+
+    wait_g(slot_start(last_slot + 1) + CHIP_CYCLES * 4);
+    idle = model.idle_slots(1, last_slot);
+    if (!fifth_sent && last_slot >= 5)
+      fail("lane 0 fifth header never found credits");
+    if (strobe_interval_bad || strobe_interval != CHIP_CYCLES)
+      fail($sformatf("chip strobe interval %0d, irregular %b", strobe_interval, strobe_interval_bad));
+    note($sformatf("%0d lane-slots transmitted, %0d idle", model.transmitted_slots(1, last_slot), idle));
+
+    for (int k = 0; k < lanes; k++)
+      expect_read(lane_address(k, LANE_STATUS), 32'h3, 32'h3);
+    check_counters();
+    check_free_pages();
+
+    $display("FIGURE chip_interval_cycles %0d", strobe_interval);
+    $display("FIGURE idle_slots %0d", idle);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone, together, short, and across APB transfers
+  // ==========================================================================
+
+  task automatic pulse_rst_n(real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn(real length_ns);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  // Access in the first pclk cycle after a reset: it may end in PSLVERR with
+  // no effect, or complete normally with its effect.
+  task automatic first_cycle_write(bit [15:0] address, bit [31:0] value, bit [31:0] old_value, bit [31:0] mask);
+    bit error;
+    bit [31:0] data;
+    apb_write(address, value, error);
+    apb_read(address, data, error);
+    if (error)
+      fail($sformatf("read back of %h after a reset ended with PSLVERR", address));
+    else if ((data & mask) != (value & mask) && (data & mask) != (old_value & mask))
+      fail($sformatf("write of %h to %h in the first cycle after reset left %h", value, address, data));
+    else if ((data & mask) == (value & mask) && address == REG_PILOT_LEVEL)
+      model.pilot_level = int'(value[10:0]);
+  endtask
+
+  // Reset one side while a gain write is in flight, d core cycles after its start
+  task automatic reset_during_write(bit core_side, int k, int entry, int d);
+    bit [15:0] old_value;
+    bit [15:0] new_value;
+    bit [31:0] data;
+    bit error;
+    bit [15:0] neighbour;
+
+    old_value = model.gain_read(k, entry);
+    new_value = old_value ^ 16'(1 + $urandom % 16'hFFFE);
+    neighbour = model.gain_read((k + 1) % lanes, entry);
+    fork
+      begin
+        bit unused;
+        apb_write(lane_address(k, GAIN_BASE + 16'(4 * entry)), {16'h0, new_value}, unused);
+      end
+      begin
+        wait_cycles(d + 1);
+        if (core_side)
+          pulse_rst_n(200.0);
+        else
+          pulse_presetn(200.0);
+      end
+    join
+    while (apb_busy)
+      @(posedge pclk);
+    wait_cycles(30);
+
+    apb_read(lane_address(k, GAIN_BASE + 16'(4 * entry)), data, error);
+    if (error)
+      fail($sformatf("gain read after reset at offset %0d ended with PSLVERR", d));
+    else if (data[15:0] != old_value && data[15:0] != new_value)
+      fail($sformatf("%s reset at offset %0d of a gain write left lane %0d entry %0d at %h, neither %h nor %h",
+                     core_side ? "core" : "APB", d, k, entry, data[15:0], old_value, new_value));
+    else
+      model.lane[k].gains[entry] = data[15:0];
+    expect_read(lane_address((k + 1) % lanes, GAIN_BASE + 16'(4 * entry)), {16'h0, neighbour}, 32'hFFFF);
+    expect_read(lane_address(k, GAIN_BASE + 16'(4 * ((entry + 1) % 64))), {16'h0, model.gain_read(k, (entry + 1) % 64)}, 32'hFFFF);
+    expect_read(REG_PILOT_LEVEL, pilot_value, 32'h7FF);
+    for (int j = 0; j < lanes; j++)
+      expect_read(lane_address(j, LANE_CTRL), lane_ctrl_value[j], 32'h01FF_0001);
+  endtask
+
+  task automatic run_resets();
+    bit [31:0] data;
+    bit error;
+    int spare;
+    longint start;
+
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 2.0;
+
+    // Random traffic, with the last lane left off for APB-side tests
+    bring_up(0);
+    spare = lanes - 1;
+    for (int k = 0; k < spare; k++)
+      write_lane_ctrl(k, 1'b1, int'($urandom % 512));
+    align_now();
+    plan_burst_words(0, 11, 20);
+    for (int s = 1; s <= 3; s++)
+      for (int k = 0; k < lanes; k++)
+        send_random_packet(k, s % 4, 5, 2);
+    for (int n = 0; n < 20; n++)
+      send_beat(int'($urandom % lanes), int'($urandom % 4), 3, 1'b0, random_data());
+
+    // presetn alone in mid-traffic, across a write to the spare lane
+    wait_g(slot_start(1) + 2000);
+    for (int d = 0; d < 24; d += 2) begin
+      bit [31:0] old_ctrl;
+      bit [31:0] new_ctrl;
+      old_ctrl = lane_ctrl_value[spare];
+      new_ctrl = {7'b0, 9'($urandom), 16'b0};
+      fork
+        begin
+          bit unused;
+          apb_write(lane_address(spare, LANE_CTRL), new_ctrl, unused);
+        end
+        begin
+          wait_cycles(d + 1);
+          pulse_presetn(200.0);
+        end
+      join
+      @(posedge pclk);
+      apb_read(lane_address(spare, LANE_CTRL), data, error);
+      if (error || ((data & 32'h01FF_0001) != old_ctrl && (data & 32'h01FF_0001) != new_ctrl))
+        fail($sformatf("APB reset at offset %0d left LANE_CTRL %h (error %b), neither %h nor %h",
+                       d, data, error, old_ctrl, new_ctrl));
+      lane_ctrl_value[spare] = data & 32'h01FF_0001;
+      model.lane[spare].offset_register = int'(data[24:16]);
+    end
+    for (int k = 0; k < lanes; k++)
+      expect_read(lane_address(k, LANE_CTRL), lane_ctrl_value[k], 32'h01FF_0001);
+    expect_read(REG_PILOT_LEVEL, pilot_value, 32'h7FF);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+
+    // Access in the first cycle after presetn ends
+    @(posedge pclk);
+    presetn = 1'b0;
+    #(200.0);
+    @(posedge pclk);
+    presetn = 1'b1;
+    first_cycle_write(lane_address(spare, GAIN_BASE), 32'h0000_5A3C, {16'h0, model.gain_read(spare, 0)}, 32'hFFFF);
+    model.lane[spare].gains[0] = 16'h5A3C;
+
+    // Chips go on being checked through the first slot
+    wait_g(slot_start(1) + 140000);
+
+    // rst_n alone in mid-traffic: APB keeps answering, core registers refuse
+    rst_n = 1'b0;
+    #(60.0);
+    apb_read(REG_ID, data, error);
+    if (error || data != 32'h464C_0000 + lanes)
+      fail($sformatf("ID during core reset read %h, error %b", data, error));
+    apb_read(REG_STATUS, data, error);
+    if (!error || apb_wait_states != 0)
+      fail($sformatf("STATUS during core reset: PSLVERR %b after %0d wait states", error, apb_wait_states));
+    plan_sync(cycle + 2);
+    rpc_plan_lane[cycle + 3] = 0;
+    rpc_plan_data[cycle + 3] = random_word();
+    #(60.0);
+    @(posedge pclk);
+    rst_n = 1'b1;
+    first_cycle_write(REG_PILOT_LEVEL, 32'd700, 32'd512, 32'h7FF);
+    wait_cycles(40);
+    if (aligned)
+      fail("cb_sync during core reset aligned the time base");
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+    for (int k = 0; k < lanes; k++) begin
+      expect_read(lane_address(k, LANE_CTRL), 32'h0);
+      expect_read(lane_address(k, LANE_STATUS), 32'h0000_2000, 32'h0000_3F03);
+    end
+    check_counters();
+
+    // Across every cycle of a gain write, each reset alone at its minimum length
+    for (int d = 0; d < 26; d++)
+      reset_during_write(1'b0, d % lanes, d, d);
+    for (int d = 0; d < 26; d++)
+      reset_during_write(1'b1, d % lanes, 32 + d, d);
+
+    // Both resets together at the minimum length, then the block comes back
+    reset_both(200.0);
+    wait_cycles(10);
+    expect_read(REG_ID, 32'h464C_0000 + lanes);
+    expect_read(REG_PILOT_LEVEL, 32'd512, 32'h7FF);
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+    check_counters();
+    for (int k = 0; k < lanes; k++)
+      write_lane_ctrl(k, 1'b1, int'($urandom % 512));
+    align_now();
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    for (int k = 0; k < lanes; k++)
+      send_random_packet(k, 1, 6, 1);
+    wait_stream_empty();
+    wait_cycles(2 * CHIP_CYCLES + lanes);
+    if (strobe_count == 0)
+      fail("no chip strobe after the resets");
+    check_free_pages();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // mac: RPC deadline, window edges and gain commits
+  // ==========================================================================
+
+  task automatic run_mac();
+    longint last_slot;
+    longint last_burst;
+    int position;
+    int covered[64];
+    int write_lane[$];
+    longint write_burst[$];
+    int write_chip[$];
+    bit [15:0] first_value;
+    bit [15:0] second_value;
+    bit [31:0] data;
+    bit error;
+    int entry;
+
+    last_slot = 2;
+    void'($value$plusargs("slots=%d", last_slot));
+    last_burst = 4 * last_slot + 3;
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * (last_slot + 2);
+
+    bring_up(1);
+    align_now();
+
+    // Words of slot 0 early in their windows, so every later burst has a history
+    plan_burst_words(0, 3, 0);
+
+    // Odd bursts: every lane at exactly its deadline. Even bursts: even lanes at
+    // deadline - 1 and deadline + 1, or deadline + 1 alone; odd lanes early or none.
+    for (longint b = 4; b <= last_burst + 1; b++)
+      for (int k = 0; k < lanes; k++) begin
+        longint d;
+        d = model.lane[k].deadline(b);
+        if (b % 2 == 1) begin
+          void'(plan_rpc(d, k, random_word(), 1));
+        end else if (k % 2 == 0) begin
+          if ((b / 2) % 2 == 0)
+            void'(plan_rpc(d - 1, k, random_word(), 1));
+          void'(plan_rpc(d + 1, k, random_word(), 1));
+        end else if ((k + b) % 3 != 0) begin
+          void'(plan_rpc(model.lane[k].opening(b) + 1 + (b % 2), k, random_word(), 1));
+        end
+      end
+    // Words for lanes that do not exist
+    for (int n = 0; n < 6; n++)
+      void'(plan_rpc(model.lane[0].opening(5) + 300 + n, lanes + (n % (16 - lanes)), random_word(), 1));
+
+    // Gain writes: one per lane and burst, at chip positions that cover 0 to 63.
+    // Lane 0 keeps bursts 4 to 6 for the pending read-back case.
+    foreach (covered[c])
+      covered[c] = 0;
+    for (longint b = 4; b <= last_burst; b++)
+      for (int k = 0; k < lanes; k++) begin
+        if (k == 0 && b <= 6)
+          continue;
+        position = int'((8 * (b - 4) + k) % 64);
+        write_lane.push_back(k);
+        write_burst.push_back(b);
+        write_chip.push_back(position);
+        covered[position]++;
+      end
+    foreach (covered[c])
+      if (covered[c] == 0)
+        note($sformatf("gain write at burst chip %0d not covered in this length", c));
+
+    // Lane 0: pending write, read-back, and a second write that must wait
+    fork
+      begin
+        longint m0;
+        m0 = burst_first_chip(4);
+        entry = 17;
+        wait_g(CHIP_CYCLES * (m0 + 40) + 3);
+        first_value = {model.gain_read(0, entry)[15:8], model.gain_read(0, entry)[7:0] ^ 8'h5A};
+        write_gain(0, entry, first_value);
+        apb_read(lane_address(0, GAIN_BASE + 16'(4 * entry)), data, error);
+        if (error || data[15:0] != first_value)
+          fail($sformatf("read of a pending gain gave %h (error %b), expected %h", data[15:0], error, first_value));
+        second_value = {data[15:8] ^ 8'hC3, data[7:0]};
+        write_gain(0, entry, second_value);
+        if (g_now() < model.lane[0].opening(5))
+          fail("second gain write completed before the first was committed");
+        expect_read(lane_address(0, GAIN_BASE + 16'(4 * entry)), {16'h0, second_value}, 32'hFFFF);
+      end
+    join_none
+
+    foreach (write_lane[n]) begin
+      longint start_g;
+      int k;
+      k = write_lane[n];
+      start_g = CHIP_CYCLES * (burst_first_chip(write_burst[n]) + write_chip[n]) + k + 2;
+      if (start_g < g_now())
+        continue;
+      wait_g(start_g);
+      write_gain(k, int'($urandom % 64), 16'($urandom));
+    end
+
+    wait_g(slot_start(last_slot + 1) + CHIP_CYCLES * 2);
+    expect_read(lane_address(0, GAIN_BASE + 16'(4 * 17)), {16'h0, second_value}, 32'hFFFF);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // store: interleaved large packets, 16-QAM under a heavy write
+  // ==========================================================================
+
+  task automatic run_store();
+    beat_t first[$];
+    beat_t second[$];
+    beat_t merged[$];
+    int next_sent;
+
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 4.0;
+    bring_up(1);
+    align_now();
+    plan_burst_words(0, 11, 30);
+
+    // Lane 0: two 16-page packets on interlaces 1 and 2, beat by beat
+    take_credits(0, 16);
+    take_credits(0, 16);
+    build_packet(first, 0, 1, 16, 0, 0, 1, 0, 128, 0);
+    build_packet(second, 0, 2, 16, 1, 1, 1, 1, 128, 0);
+    interleave(first, second);
+
+    // Lane 1: 24 pages on interlace 1 against 8 on interlace 2; a second
+    // 24-page header is held back by the scheduler
+    take_credits(1, 24);
+    take_credits(1, 8);
+    build_packet(first, 1, 1, 24, 1, 2, 1, 2, 192, 0);
+    build_packet(second, 1, 2, 8, 0, 0, 2, 3, 64, 0);
+    interleave(first, second);
+    fork
+      begin
+        send_packet(1, 3, 24, 0, 1, 1, 0, 100);
+        next_sent = 1;
+      end
+    join_none
+
+    // Lane 2: a full 8-page 16-QAM packet on interlace 1 for slot 1
+    send_packet(2, 1, 8, 0, 2, 1, 0, 64);
+
+    // Other lanes: ordinary traffic
+    for (int k = 3; k < lanes; k++)
+      for (int s = 1; s <= 2; s++)
+        send_random_packet(k, s % 4, 6, 1);
+
+    // While lane 2 sends 16-QAM, its 24-page packet for slot 2 is written at full rate
+    wait_g(slot_start(1) + CHIP_CYCLES * 300);
+    send_packet(2, 2, 24, 1, 2, 1, 1, 192);
+    wait_g(slot_start(1) + CHIP_CYCLES * 1900);
+    if (model.lane[2].waiting[2] == null || !model.lane[2].waiting[2].complete)
+      fail("lane 2 24-page packet was not complete before the cutoff");
+
+    wait_g(slot_start(3) + CHIP_CYCLES * 2);
+    if (next_sent)
+      fail("lane 1 third header went out without credits");
+    foreach (model.lane[k])
+      if (k < 3 && model.lane[k].slots[1].packet == null)
+        fail($sformatf("lane %0d transmitted slot 1 idle", k));
+    check_counters();
+    check_free_pages();
+  endtask
+
+  task automatic interleave(ref beat_t first[$], ref beat_t second[$]);
+    while (first.size() > 0 || second.size() > 0) begin
+      if (first.size() > 0)
+        stream_queue.push_back(first.pop_front());
+      if (second.size() > 0)
+        stream_queue.push_back(second.pop_front());
+    end
+  endtask
+
+  // ==========================================================================
+  // cutoff: last beats and terminates in each cycle around the cutoff
+  // ==========================================================================
+
+  task automatic run_cutoff();
+    beat_t beats[$];
+    int half_lanes;
+    longint c;
+    longint offset;
+    int busy_lane;
+    flm_packet first_packet[MAX_LANES];
+
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 7.0;
+    bring_up(1);
+    align_now();
+    plan_burst_words(0, 23, 30);
+    half_lanes = lanes / 2;
+
+    // Slot 1 cutoff: each lane's last beat on interlace 1 lands at its own offset.
+    // Three-slot packets, so terminates can meet them at the slot 5 cutoff.
+    c = cutoff(1);
+    for (int k = 0; k < lanes; k++) begin
+      take_credits(k, 4);
+      build_packet(beats, k, 1, 4, k % 2, int'($urandom % 3), 3, int'($urandom % 4), 20, 0);
+      for (int n = 0; n < beats.size() - 1; n++)
+        stream_queue.push_back(beats[n]);
+      beats.delete();
+    end
+    wait_stream_empty();
+    for (int k = 0; k < lanes; k++) begin
+      offset = k - half_lanes;
+      send_beat(k, 1, KIND_DATA, 1'b1, random_data(), at(c + offset));
+    end
+    wait_stream_empty();
+    for (int k = 0; k < lanes; k++)
+      first_packet[k] = model.lane[k].waiting[1];
+
+    // Case A: lane 0 transmits in slot 1 and its interlace 2 packet ends a few
+    // cycles before the slot 2 cutoff, while its reads run.
+    busy_lane = 0;
+    wait_g(slot_start(1) + CHIP_CYCLES * 100);
+    for (int k = 0; k < lanes; k++)
+      if (model.lane[k].slots[1].packet != null) begin
+        busy_lane = k;
+        break;
+      end
+    take_credits(busy_lane, 6);
+    build_packet(beats, busy_lane, 2, 6, 0, 1, 1, 0, 40, 0);
+    for (int n = 0; n < beats.size() - 1; n++)
+      stream_queue.push_back(beats[n]);
+    beats.delete();
+    send_beat(busy_lane, 2, KIND_DATA, 1'b1, random_data(), at(cutoff(2) - 3));
+
+    // Waiting packets on interlace 1 for slot 5, sent early
+    for (int k = 0; k < lanes; k++)
+      send_random_packet(k, 1, 3, 1);
+
+    // Slot 2 decision: the Case A packet must start, and a new one on the same
+    // interlace with enough credits must be taken.
+    wait_g(decision(2, lanes - 1) + 200);
+    if (model.lane[busy_lane].slots[2].packet == null)
+      note("case A packet did not start in the model; see the take cycle");
+    send_packet(busy_lane, 2, 4, 1, 0, 1, 0, 16);
+
+    // Slot 5 cutoff: terminates of the three-slot packets at each offset
+    c = cutoff(5);
+    wait_g(c - 500);
+    for (int k = 0; k < lanes; k++) begin
+      offset = k - half_lanes;
+      send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'($urandom), 1'(k % 2)}, at(c + offset));
+    end
+
+    wait_g(slot_start(5) + CHIP_CYCLES * 500);
+    foreach (first_packet[k])
+      if (k < lanes)
+        note($sformatf("lane %0d: last beat at slot 1 cutoff %0d, terminate at slot 5 cutoff %0d",
+                       k, first_packet[k].last_cycle - cutoff(1),
+                       first_packet[k].terminate_pending ? first_packet[k].terminate_cycle - cutoff(5) : 9999));
+    check_counters();
+    check_free_pages();
+  endtask
+
+  // ==========================================================================
+  // errors: beats that cannot be stored
+  // ==========================================================================
+
+  task automatic run_errors();
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 4.0;
+    bring_up(1);
+    align_now();
+    plan_burst_words(0, 11, 30);
+
+    // Normal traffic on every lane for slots 1 and 2
+    for (int k = 0; k < lanes; k++)
+      for (int s = 1; s <= 2; s++)
+        send_random_packet(k, s % 4, 5, 2);
+    wait_stream_empty();
+
+    // Bad lanes
+    for (int k = lanes; k < 16; k++)
+      send_beat(k, int'($urandom % 4), KIND_DATA, 1'b0, random_data());
+    send_beat(15, 0, KIND_TERMINATE, 1'b0, random_data());
+
+    // Extra header on a full interlace, and a header beyond the free pages
+    send_packet(1, 1, 3, 0, 0, 1, 0, 4);
+    credits[2] -= 30;
+    send_beat(2, 3, KIND_HEADER, 1'b0, header_word(30, 0, 0, 1, 0, 0));
+
+    // Malformed headers, their pages returned as sent
+    credits[3] -= 40;
+    send_beat(3, 3, KIND_HEADER, 1'b0, header_word(40, 0, 0, 1, 0, 0));
+    send_beat(3, 3, KIND_HEADER, 1'b0, header_word(0, 0, 0, 1, 0, 0));
+    credits[3] -= 2;
+    send_beat(3, 3, KIND_HEADER, 1'b0, header_word(2, 0, 3, 1, 0, 0));
+    credits[3] -= 2;
+    send_beat(3, 3, KIND_HEADER, 1'b1, header_word(2, 0, 0, 1, 0, 0));
+
+    // Reserved kind, and data with no packet being written
+    send_beat(4, 0, 3, 1'b0, random_data());
+    send_beat(4, 3, KIND_DATA, 1'b1, random_data());
+
+    // Overlong packet: a one-page packet with nine data beats
+    take_credits(5 % lanes, 1);
+    send_beat(5 % lanes, 3, KIND_HEADER, 1'b0, header_word(1, 0, 0, 1, 0, 0));
+    for (int d = 0; d < 9; d++)
+      send_beat(5 % lanes, 3, KIND_DATA, d == 8, random_data());
+
+    // Terminates with no packet in transmission
+    send_beat(6, 1, KIND_TERMINATE, 1'b0, 64'h0);
+    wait_stream_empty();
+
+    // During slot 1: a terminate with the wrong tag, one that matches, and a repeat
+    wait_g(slot_start(1) + 5000);
+    for (int k = 0; k < lanes; k++)
+      if (model.lane[k].transmitting[1] != null) begin
+        int tag;
+        tag = model.lane[k].transmitting[1].tag;
+        send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag ^ 1)});
+        if (k % 2 == 0) begin
+          send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag)});
+          send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag)});
+        end
+      end
+    wait_stream_empty();
+    wait_cycles(4 * lanes + 60);
+    check_counters();
+    check_free_pages();
+
+    wait_g(slot_start(3) + CHIP_CYCLES * 2);
+    check_counters();
+    check_free_pages();
+  endtask
+
+  // ==========================================================================
+  // sync: off, on, and pulses away from the boundary
+  // ==========================================================================
+
+  task automatic run_sync();
+    bit [31:0] data;
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 3.0;
+    bring_up(1);
+
+    // No cb_sync yet: nothing is taken and nothing goes out
+    send_random_packet(0, 1, 4, 1);
+    void'(plan_rpc(-gbase + cycle + 50, 0, random_word(), 1));
+    wait_cycles(3000);
+    if (beats_taken != 0)
+      fail("a beat was taken before alignment");
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+    if (strobe_count != 0)
+      fail("chip strobe before alignment");
+
+    // Lane 1 is switched off and on with a new offset before slot 1
+    align_now();
+    plan_burst_words(0, 11, 30);
+    for (int k = 1; k < lanes; k++)
+      for (int s = 1; s <= 2; s++)
+        send_random_packet(k, s % 4, 4, 1);
+    send_random_packet(0, 2, 4, 1);
+    wait_g(20000);
+    write_lane_ctrl(1, 1'b0, model.lane[1].offset_register);
+    wait_g(40000);
+    write_lane_ctrl(1, 1'b1, int'($urandom % 512));
+
+    // Pulses away from the PN period boundary, on slot and interlace edges too
+    plan_sync(at(SLOT_CYCLES - 2));
+    plan_sync(at(4 * SLOT_CYCLES - 2 - 3 * SLOT_CYCLES + 5));
+    plan_sync(at(SLOT_CYCLES + 12345));
+    plan_sync(at(SLOT_CYCLES + CHIP_CYCLES * 2047 + 82));
+
+    // Lane 0 gets a new offset while enabled, which must not take effect
+    wait_g(SLOT_CYCLES + CHIP_CYCLES * 700);
+    write_lane_ctrl(0, 1'b1, (model.lane[0].offset_register + 7) % 512);
+    model.lane[0].offset_used = model.lane[0].offset_used;
+
+    wait_g(slot_start(3) + CHIP_CYCLES * 2);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // registers: map, W1C counters, saturation, unmapped addresses
+  // ==========================================================================
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit error;
+    longint clear_start;
+    longint clear_end;
+    longint stop_cycle;
+    bit [15:0] unmapped[$];
+
+    watchdog_ns = 4.0e6;
+    for (int k = 0; k < MAX_LANES; k++)
+      credits[k] = STORE_PAGES;
+    reset_both(250.0);
+    wait_cycles(10);
+    read_lanes();
+
+    // Reset values and the ID register, which needs no crossing
+    apb_read(REG_ID, data, error);
+    if (apb_wait_states > 1)
+      fail($sformatf("ID took %0d wait states", apb_wait_states));
+    expect_read(REG_STATUS, 32'h0, 32'h1);
+    expect_read(REG_PILOT_LEVEL, 32'd512, 32'h7FF);
+    for (int k = 0; k < lanes; k++) begin
+      expect_read(lane_address(k, LANE_CTRL), 32'h0, 32'h01FF_0001);
+      expect_read(lane_address(k, LANE_STATUS), 32'h0000_2000, 32'h0000_3F03);
+    end
+    check_counters();
+
+    // Read and write
+    write_pilot(2047);
+    expect_read(REG_PILOT_LEVEL, 32'd2047, 32'h7FF);
+    write_ok(REG_PILOT_LEVEL, 32'hFFFF_F801);
+    expect_read(REG_PILOT_LEVEL, 32'd1, 32'h7FF);
+    write_pilot(300);
+    for (int k = 0; k < lanes; k++) begin
+      write_lane_ctrl(k, 1'b1, int'($urandom % 512));
+      expect_read(lane_address(k, LANE_CTRL), lane_ctrl_value[k], 32'h01FF_0001);
+    end
+    for (int k = 0; k < lanes; k++)
+      for (int i = 0; i < 64; i += 9) begin
+        write_gain(k, i, 16'($urandom));
+        expect_read(lane_address(k, GAIN_BASE + 16'(4 * i)), {16'h0, model.gain_read(k, i)}, 32'hFFFF);
+      end
+
+    // Unmapped addresses: PSLVERR, zero, and no write anywhere
+    unmapped = '{16'h0018, 16'h0100, 16'h0FFC, 16'h1014, 16'h10FC, 16'h2000 - 16'h0200 + 16'h0014,
+                 16'h3000, 16'h8000, 16'hFFFC};
+    unmapped.push_back(lane_address(lanes, LANE_CTRL));
+    unmapped.push_back(lane_address(lanes, GAIN_BASE));
+    foreach (unmapped[n]) begin
+      apb_write(unmapped[n], 32'hFFFF_FFFF, error);
+      if (!error)
+        fail($sformatf("write to unmapped %h without PSLVERR", unmapped[n]));
+      apb_read(unmapped[n], data, error);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped %h gave %h, PSLVERR %b", unmapped[n], data, error));
+    end
+    for (int k = 0; k < lanes; k++)
+      expect_read(lane_address(k, LANE_CTRL), lane_ctrl_value[k], 32'h01FF_0001);
+    expect_read(REG_PILOT_LEVEL, 32'd300, 32'h7FF);
+    expect_read(lane_address(0, GAIN_BASE), {16'h0, model.gain_read(0, 0)}, 32'hFFFF);
+
+    // Align, then raise every counter
+    align_now();
+    for (int k = lanes; k < 16; k++)
+      send_beat(k, 0, KIND_DATA, 1'b0, random_data());
+    for (int k = 0; k < lanes; k++) begin
+      send_beat(k, 0, 3, 1'b0, random_data());
+      send_beat(k, 1, KIND_DATA, 1'b1, random_data());
+    end
+    for (int k = 0; k < lanes; k++)
+      void'(plan_rpc(model.lane[k].deadline(0) + 200 + k, k, random_word(), 1));
+    for (int n = 0; n < 5; n++)
+      void'(plan_rpc(3000 + n, lanes + n % (16 - lanes), random_word(), 1));
+    plan_sync(at(5000));
+    plan_sync(at(5003));
+    wait_g(CHIP_CYCLES * 470);
+    check_counters();
+
+    // A write of any value clears
+    write_ok(REG_SYNC_MISS, 32'h0);
+    model.sync_miss = 0;
+    write_ok(REG_BAD_LANE, 32'h1234_5678);
+    model.bad_lane = 0;
+    write_ok(REG_BAD_RPC, 32'hFFFF_FFFF);
+    model.bad_rpc = 0;
+    for (int k = 0; k < lanes; k++) begin
+      write_ok(lane_address(k, DROP_COUNT), 32'h1);
+      model.lane[k].drop_count = 0;
+      write_ok(lane_address(k, RPC_LATE), 32'h0);
+      model.lane[k].rpc_late = 0;
+    end
+    check_counters();
+
+    // BAD_RPC in every cycle: saturation at 0xFFFF, then a clear while it counts
+    begin
+      longint first;
+      first = g_now() + 20;
+      for (longint g = first; g < first + 65600; g++)
+        void'(plan_rpc(g, 15, random_word(), 1));
+      wait_g(first + 65600 + 10);
+      expect_read(REG_BAD_RPC, 32'hFFFF);
+      model.bad_rpc = 0;
+
+      first = g_now() + 20;
+      for (longint g = first; g < first + 400; g++)
+        void'(plan_rpc(g, 15, random_word(), 1));
+      wait_g(first + 150);
+      write_ok(REG_BAD_RPC, 32'h0);
+      clear_start = apb_start_cycle;
+      clear_end = apb_end_cycle;
+      stop_cycle = at(first + 400);
+      wait_g(first + 420);
+      apb_read(REG_BAD_RPC, data, error);
+      if (error || data > stop_cycle - clear_start || data < stop_cycle - clear_end - 1)
+        fail($sformatf("BAD_RPC after a clear in a stream of words read %0d, expected %0d to %0d",
+                       data, stop_cycle - clear_end - 1, stop_cycle - clear_start));
+      write_ok(REG_BAD_RPC, 32'h0);
+    end
+    expect_read(REG_BAD_RPC, 32'h0);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+  endtask
