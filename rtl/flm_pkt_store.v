@@ -88,7 +88,7 @@ module flm_pkt_store (
   reg         wait_epoch    [0:3];
   reg         wait_eligible [0:3];
   reg  [4:0]  wait_first    [0:3];
-  reg  [4:0]  wait_wpage    [0:3];
+  reg  [4:0]  wait_tail     [0:3];
   reg  [5:0]  wait_pages    [0:3];
   reg  [8:0]  wait_beats    [0:3];
   reg  [1:0]  wait_mod      [0:3];
@@ -108,8 +108,8 @@ module flm_pkt_store (
   reg  [1:0]  tx_preamble      [0:3];
   reg  [5:0]  tx_mac           [0:3];
   reg         tx_tag           [0:3];
-  reg  [9:0]  tx_pos           [0:3];
-  reg  [4:0]  tx_rpage         [0:3];
+  reg  [9:0]  tx_position      [0:3];
+  reg  [4:0]  tx_read_page     [0:3];
   reg         tx_term_pending  [0:3];
   reg         tx_term_epoch    [0:3];
   reg         tx_term_eligible [0:3];
@@ -124,17 +124,17 @@ module flm_pkt_store (
   reg         next_on;
   reg  [1:0]  next_interlace;
   reg  [2:0]  read_state;
-  reg         ctx_on;
-  reg  [1:0]  ctx_interlace;
-  reg  [4:0]  rd_page_next;
-  reg  [4:0]  pre_left;
+  reg         slot_on;
+  reg  [1:0]  slot_interlace;
+  reg  [4:0]  read_page_next;
+  reg  [4:0]  preamble_left;
   reg  [1:0]  quarter;
 
   // descriptor held for the mapper
   reg  [1:0]  per_kind_q;
   reg  [1:0]  per_mod_q;
   reg  [63:0] per_bits_q;
-  reg  [5:0]  per_mac_q;
+  reg  [5:0]  per_mac_index_q;
   reg  [1:0]  per_quarter_q;
 
   // SRAM port registers
@@ -154,64 +154,64 @@ module flm_pkt_store (
   // Beat classification
   // ==========================================================================
 
-  wire [63:0] head_data      = queue_data[queue_out];
-  wire [1:0]  head_kind      = queue_kind[queue_out];
-  wire [1:0]  w              = queue_interlace[queue_out];
-  wire        head_last      = queue_last[queue_out];
-  wire        head_epoch     = queue_epoch[queue_out];
+  wire [63:0] head_data  = queue_data[queue_out];
+  wire [1:0]  head_kind  = queue_kind[queue_out];
+  wire [1:0]  w          = queue_interlace[queue_out];
+  wire        head_last  = queue_last[queue_out];
+  wire        head_epoch = queue_epoch[queue_out];
 
-  wire [5:0]  header_pages   = head_data[5:0];
-  wire        header_tag     = head_data[6];
-  wire [1:0]  header_mod     = head_data[8:7];
-  wire [3:0]  header_slots   = head_data[12:9];
-  wire [1:0]  header_pre     = head_data[14:13];
-  wire [5:0]  header_mac     = head_data[20:15];
+  wire [5:0]  header_pages    = head_data[5:0];
+  wire        header_tag      = head_data[6];
+  wire [1:0]  header_mod      = head_data[8:7];
+  wire [3:0]  header_slots    = head_data[12:9];
+  wire [1:0]  header_preamble = head_data[14:13];
+  wire [5:0]  header_mac      = head_data[20:15];
 
   // The page table's read port is shared with the sequencer's page lookup,
   // and a pending decision point owns the descriptors, so beats wait for both.
   wire        read_request;
-  wire        reader_busy    = read_state != READ_IDLE;
-  wire        page_lookup    = read_state == READ_LINK;
-  wire        classify       = queue_count != 2'd0 && head_state == HEAD_NEW && !decide_pending && !page_lookup;
+  wire        reader_busy = read_state != READ_IDLE;
+  wire        page_lookup = read_state == READ_LINK;
+  wire        classify    = queue_count != 2'd0 && head_state == HEAD_NEW && !decide_pending && !page_lookup;
 
-  wire        is_data        = classify && head_kind == KIND_DATA;
-  wire        is_header      = classify && head_kind == KIND_HEADER;
-  wire        is_terminate   = classify && head_kind == KIND_TERMINATE;
-  wire        is_reserved    = classify && head_kind == 2'd3;
+  wire        is_data      = classify && head_kind == KIND_DATA;
+  wire        is_header    = classify && head_kind == KIND_HEADER;
+  wire        is_terminate = classify && head_kind == KIND_TERMINATE;
+  wire        is_reserved  = classify && head_kind == 2'd3;
 
-  wire        header_bad     = header_pages == 6'd0 || header_pages > 6'd32 || header_mod == 2'd3 || head_last;
-  wire        header_full    = wait_valid[w];
-  wire        header_short   = header_pages > avail;
-  wire        header_accept  = is_header && !header_bad && !header_full && !header_short;
-  wire        header_drop    = is_header && !header_accept;
+  wire        header_bad    = header_pages == 6'd0 || header_pages > 6'd32 || header_mod == 2'd3 || head_last;
+  wire        header_full   = wait_valid[w];
+  wire        header_short  = header_pages > avail;
+  wire        header_accept = is_header && !header_bad && !header_full && !header_short;
+  wire        header_drop   = is_header && !header_accept;
 
   // A last beat beyond the page count is dropped like any other, so that
   // packet never completes and keeps its pages until rst_n.
-  wire [8:0]  beats          = wait_beats[w];
-  wire        data_open      = wait_valid[w] && !wait_complete[w];
-  wire        data_full      = beats == {wait_pages[w], 3'b000};
-  wire        data_accept    = is_data && data_open && !data_full;
-  wire        data_close     = data_accept && head_last;
-  wire        data_drop      = is_data && !data_accept;
+  wire [8:0]  beats       = wait_beats[w];
+  wire        data_open   = wait_valid[w] && !wait_complete[w];
+  wire        data_full   = beats == {wait_pages[w], 3'b000};
+  wire        data_accept = is_data && data_open && !data_full;
+  wire        data_close  = data_accept && head_last;
+  wire        data_drop   = is_data && !data_accept;
 
-  wire        term_match     = tx_active[w] && tx_tag[w] == head_data[0];
-  wire        term_accept    = is_terminate && term_match && !tx_term_pending[w];
-  wire        term_drop      = is_terminate && !term_match;
+  wire        term_match  = tx_active[w] && tx_tag[w] == head_data[0];
+  wire        term_accept = is_terminate && term_match && !tx_term_pending[w];
+  wire        term_drop   = is_terminate && !term_match;
 
-  wire        beat_drop      = header_drop || data_drop || term_drop || is_reserved;
+  wire        beat_drop = header_drop || data_drop || term_drop || is_reserved;
 
   // new page at the first beat of each page
-  wire        page_start     = beats[2:0] == 3'd0;
-  wire        allocate       = data_accept && page_start;
-  wire [4:0]  write_page     = page_start ? free_head : wait_wpage[w];
+  wire        page_start = beats[2:0] == 3'd0;
+  wire        allocate   = data_accept && page_start;
+  wire [4:0]  write_page = page_start ? free_head : wait_tail[w];
 
   // ==========================================================================
   // Write buffer
   // ==========================================================================
 
-  wire        head_done      = head_state == HEAD_WORD1 && !read_request;
-  wire        queue_pop      = (classify && !data_accept) || head_done;
-  wire [1:0]  queue_next     = queue_count + {1'b0, beat_valid} - {1'b0, queue_pop};
+  wire        head_done  = head_state == HEAD_WORD1 && !read_request;
+  wire        queue_pop  = (classify && !data_accept) || head_done;
+  wire [1:0]  queue_next = queue_count + {1'b0, beat_valid} - {1'b0, queue_pop};
 
   always @(posedge clk) begin
     if (beat_valid) begin
@@ -283,15 +283,19 @@ module flm_pkt_store (
   // Decision point
   // ==========================================================================
 
+  // The decision acts only while the sequencer is idle, so no read of a page
+  // that it frees can be in flight. The take that follows a decision point
+  // is still the last period of the old slot, and the slot context switches
+  // there, so the next descriptor prepared is the first of the new slot.
   wire        decision_point = lt_aligned && lt_chip == 11'd2001 && lt_phase == 7'd0;
   wire        slot_switch    = read_state == READ_IDLE && per_take && switch_pending;
   wire        decide_act     = decide_pending && !reader_busy && !per_take;
   wire [1:0]  d              = decide_interlace;
 
-  wire        ending         = decide_go && tx_active[d] && (tx_slots_left[d] == 4'd0 || tx_term_eligible[d]);
-  wire        remaining      = tx_active[d] && !ending;
-  wire        starting       = decide_go && !remaining && wait_valid[d] && wait_eligible[d];
-  wire        freeing        = decide_act && ending;
+  wire        ending    = decide_go && tx_active[d] && (tx_slots_left[d] == 4'd0 || tx_term_eligible[d]);
+  wire        remaining = tx_active[d] && !ending;
+  wire        starting  = decide_go && !remaining && wait_valid[d] && wait_eligible[d];
+  wire        freeing   = decide_act && ending;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,13 +311,13 @@ module flm_pkt_store (
         decide_interlace <= lt_slot[1:0] + 2'd1;
         decide_go        <= lane_go;
       end else if (decide_act) begin
-        decide_pending   <= 1'b0;
-        switch_pending   <= 1'b1;
-        next_on          <= decide_go && (remaining || starting);
-        next_interlace   <= d;
+        decide_pending <= 1'b0;
+        switch_pending <= 1'b1;
+        next_on        <= decide_go && (remaining || starting);
+        next_interlace <= d;
       end
       if (slot_switch) begin
-        switch_pending   <= 1'b0;
+        switch_pending <= 1'b0;
       end
     end
   end
@@ -325,11 +329,11 @@ module flm_pkt_store (
   // The free list is chained through next_page. A packet's pages are chained
   // in order as they are taken, and the whole chain goes back to the head of
   // the free list in one step when the packet ends.
-  wire [1:0]  c              = ctx_interlace;
-  wire [4:0]  lookup_page    = page_lookup ? tx_rpage[c] : free_head;
-  wire [4:0]  lookup_next    = next_page[lookup_page];
-  wire        link           = (allocate && beats != 9'd0) || freeing;
-  wire [4:0]  link_page      = freeing ? tx_tail[d] : wait_wpage[w];
+  wire [1:0]  c           = slot_interlace;
+  wire [4:0]  lookup_page = page_lookup ? tx_read_page[c] : free_head;
+  wire [4:0]  lookup_next = next_page[lookup_page];
+  wire        link        = (allocate && beats != 9'd0) || freeing;
+  wire [4:0]  link_page   = freeing ? tx_tail[d] : wait_tail[w];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -359,56 +363,56 @@ module flm_pkt_store (
   // Read sequencer
   // ==========================================================================
 
-  wire [9:0]  rd_pos         = tx_pos[c];
-  wire [4:0]  rd_page        = tx_rpage[c];
-  wire [4:0]  rd_first       = tx_first[c];
-  wire [7:0]  rd_last_beat   = tx_last_beat[c];
-  wire [1:0]  rd_mod         = tx_mod[c];
+  wire [9:0]  read_position  = tx_position[c];
+  wire [4:0]  read_page      = tx_read_page[c];
+  wire [4:0]  read_first     = tx_first[c];
+  wire [7:0]  read_last_beat = tx_last_beat[c];
+  wire [1:0]  read_mod       = tx_mod[c];
 
   // second word, wrapping to the first word of the packet
-  wire        second_word    = rd_mod != MOD_QPSK;
-  wire        wrap_word      = rd_pos[9:1] == {rd_last_beat, 1'b1};
-  wire        cross_word     = rd_pos[4:1] == 4'hF;
-  wire [4:0]  page_b         = wrap_word ? rd_first : (cross_word ? rd_page_next : rd_page);
-  wire [3:0]  offset_b       = wrap_word ? 4'd0 : rd_pos[4:1] + 4'd1;
+  wire        second_word = read_mod != MOD_QPSK;
+  wire        wrap_word   = read_position[9:1] == {read_last_beat, 1'b1};
+  wire        cross_word  = read_position[4:1] == 4'hF;
+  wire [4:0]  page_b      = wrap_word ? read_first : (cross_word ? read_page_next : read_page);
+  wire [3:0]  offset_b    = wrap_word ? 4'd0 : read_position[4:1] + 4'd1;
 
   // position in 16-bit units, advanced by 2, 3 or 4 per period
-  wire [2:0]  advance        = rd_mod == MOD_QPSK ? 3'd2 : (rd_mod == MOD_8PSK ? 3'd3 : 3'd4);
-  wire [10:0] pos_sum        = {1'b0, rd_pos} + {8'd0, advance};
-  wire        pos_wrap       = pos_sum > {1'b0, rd_last_beat, 2'b11};
-  wire        pos_cross      = pos_sum[5] != rd_pos[5];
-  wire [9:0]  next_pos       = pos_wrap ? {8'd0, pos_sum[1:0]} : pos_sum[9:0];
-  wire [4:0]  next_rpage     = pos_wrap ? rd_first : (pos_cross ? rd_page_next : rd_page);
-  wire        pos_update     = read_state == READ_TAKEB;
+  wire [2:0]  advance         = read_mod == MOD_QPSK ? 3'd2 : (read_mod == MOD_8PSK ? 3'd3 : 3'd4);
+  wire [10:0] position_sum    = {1'b0, read_position} + {8'd0, advance};
+  wire        position_wrap   = position_sum > {1'b0, read_last_beat, 2'b11};
+  wire        position_cross  = position_sum[5] != read_position[5];
+  wire [9:0]  next_position   = position_wrap ? {8'd0, position_sum[1:0]} : position_sum[9:0];
+  wire [4:0]  next_read_page  = position_wrap ? read_first : (position_cross ? read_page_next : read_page);
+  wire        position_update = read_state == READ_TAKEB;
 
   // preamble periods of a first slot, N / 16 of them
-  wire [1:0]  load_pre       = tx_preamble[next_interlace];
-  wire [4:0]  load_periods   = next_on ? {load_pre == 2'd3, load_pre == 2'd2, load_pre == 2'd1, 2'b00} : 5'd0;
+  wire [1:0]  load_preamble = tx_preamble[next_interlace];
+  wire [4:0]  load_periods  = next_on ? {load_preamble == 2'd3, load_preamble == 2'd2, load_preamble == 2'd1, 2'b00} : 5'd0;
 
   assign read_request = read_state == READ_WORDA || (read_state == READ_WORDB && second_word);
-  wire [8:0]  read_addr      = read_state == READ_WORDA ? {rd_page, rd_pos[4:1]} : {page_b, offset_b};
+  wire [8:0]  read_addr = read_state == READ_WORDA ? {read_page, read_position[4:1]} : {page_b, offset_b};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_state    <= READ_IDLE;
-      ctx_on        <= 1'b0;
-      ctx_interlace <= 2'd0;
-      pre_left      <= 5'd0;
-      quarter       <= 2'd0;
-      per_kind_q    <= PERIOD_IDLE;
-      per_mod_q     <= 2'd0;
-      per_bits_q    <= 64'd0;
-      per_mac_q     <= 6'd0;
-      per_quarter_q <= 2'd0;
+      read_state      <= READ_IDLE;
+      slot_on         <= 1'b0;
+      slot_interlace  <= 2'd0;
+      preamble_left   <= 5'd0;
+      quarter         <= 2'd0;
+      per_kind_q      <= PERIOD_IDLE;
+      per_mod_q       <= 2'd0;
+      per_bits_q      <= 64'd0;
+      per_mac_index_q <= 6'd0;
+      per_quarter_q   <= 2'd0;
     end else begin
       case (read_state)
 
         READ_IDLE: begin
           if (slot_switch) begin
-            ctx_on        <= next_on;
-            ctx_interlace <= next_interlace;
-            pre_left      <= load_periods;
-            quarter       <= 2'd0;
+            slot_on        <= next_on;
+            slot_interlace <= next_interlace;
+            preamble_left  <= load_periods;
+            quarter        <= 2'd0;
           end
           if (per_take) begin
             read_state <= READ_LINK;
@@ -416,18 +420,18 @@ module flm_pkt_store (
         end
 
         READ_LINK: begin
-          if (ctx_on) begin
-            per_mod_q <= rd_mod;
-            per_mac_q <= tx_mac[c];
+          if (slot_on) begin
+            per_mod_q       <= read_mod;
+            per_mac_index_q <= tx_mac[c];
           end
-          if (!ctx_on) begin
+          if (!slot_on) begin
             per_kind_q <= PERIOD_IDLE;
             read_state <= READ_IDLE;
-          end else if (pre_left != 5'd0) begin
+          end else if (preamble_left != 5'd0) begin
             per_kind_q    <= PERIOD_PREAMBLE;
             per_quarter_q <= quarter;
             quarter       <= quarter + 2'd1;
-            pre_left      <= pre_left - 5'd1;
+            preamble_left <= preamble_left - 5'd1;
             read_state    <= READ_IDLE;
           end else begin
             read_state <= READ_WORDA;
@@ -449,13 +453,13 @@ module flm_pkt_store (
         // read data is valid three cycles after the request
         READ_TAKEA: begin
           per_bits_q[63:32] <= 32'd0;
-          per_bits_q[31:0]  <= rd_pos[0] ? {16'd0, sram_rdata[31:16]} : sram_rdata;
+          per_bits_q[31:0]  <= read_position[0] ? {16'd0, sram_rdata[31:16]} : sram_rdata;
           read_state        <= READ_TAKEB;
         end
 
         default: begin
           if (second_word) begin
-            if (rd_pos[0]) begin
+            if (read_position[0]) begin
               per_bits_q[47:16] <= sram_rdata;
             end else begin
               per_bits_q[63:32] <= sram_rdata;
@@ -471,7 +475,7 @@ module flm_pkt_store (
 
   always @(posedge clk) begin
     if (page_lookup) begin
-      rd_page_next <= lookup_next;
+      read_page_next <= lookup_next;
     end
   end
 
@@ -529,9 +533,9 @@ module flm_pkt_store (
         tx_term_eligible[d] <= 1'b0;
       end
       if (decide_act && starting) begin
-        wait_valid[d]       <= 1'b0;
-        wait_complete[d]    <= 1'b0;
-        wait_eligible[d]    <= 1'b0;
+        wait_valid[d]    <= 1'b0;
+        wait_complete[d] <= 1'b0;
+        wait_eligible[d] <= 1'b0;
       end
 
     end
@@ -545,13 +549,13 @@ module flm_pkt_store (
       wait_pages[w]    <= header_pages;
       wait_mod[w]      <= header_mod;
       wait_slots[w]    <= header_slots;
-      wait_preamble[w] <= header_pre;
+      wait_preamble[w] <= header_preamble;
       wait_mac[w]      <= header_mac;
       wait_tag[w]      <= header_tag;
     end
 
     if (allocate) begin
-      wait_wpage[w] <= free_head;
+      wait_tail[w] <= free_head;
     end
     if (allocate && beats == 9'd0) begin
       wait_first[w] <= free_head;
@@ -564,13 +568,13 @@ module flm_pkt_store (
 
     // start or continue the packet of the decided interlace
     if (decide_act && starting) begin
-      tx_first[d]      <= wait_first[d];
-      tx_tail[d]       <= wait_wpage[d];
-      tx_pages[d]      <= wait_pages[d];
-      tx_last_beat[d]  <= wait_beats[d][7:0] - 8'd1;
-      tx_mod[d]        <= wait_mod[d];
-      tx_mac[d]        <= wait_mac[d];
-      tx_tag[d]        <= wait_tag[d];
+      tx_first[d]     <= wait_first[d];
+      tx_tail[d]      <= wait_tail[d];
+      tx_pages[d]     <= wait_pages[d];
+      tx_last_beat[d] <= wait_beats[d][7:0] - 8'd1;
+      tx_mod[d]       <= wait_mod[d];
+      tx_mac[d]       <= wait_mac[d];
+      tx_tag[d]       <= wait_tag[d];
     end
 
     if (decide_act && starting) begin
@@ -588,11 +592,11 @@ module flm_pkt_store (
     end
 
     if (decide_act && starting) begin
-      tx_pos[d]   <= 10'd0;
-      tx_rpage[d] <= wait_first[d];
-    end else if (pos_update) begin
-      tx_pos[c]   <= next_pos;
-      tx_rpage[c] <= next_rpage;
+      tx_position[d]  <= 10'd0;
+      tx_read_page[d] <= wait_first[d];
+    end else if (position_update) begin
+      tx_position[c]  <= next_position;
+      tx_read_page[c] <= next_read_page;
     end
 
   end
@@ -612,8 +616,8 @@ module flm_pkt_store (
       write_entry <= 1'b0;
       write_upper <= 1'b0;
     end else begin
-      sram_csb  <= !(read_request || write_now);
-      sram_web  <= !write_now;
+      sram_csb <= !(read_request || write_now);
+      sram_web <= !write_now;
       if (read_request || write_now) begin
         sram_addr <= read_request ? read_addr : write_addr;
       end
@@ -655,7 +659,7 @@ module flm_pkt_store (
       if (freeing || header_drop) begin
         credit_pages_q <= freeing ? {1'b0, tx_pages[d]} : {1'b0, header_pages};
       end
-      drop_q         <= beat_drop;
+      drop_q <= beat_drop;
     end
   end
 
@@ -671,7 +675,7 @@ module flm_pkt_store (
   assign per_kind      = per_kind_q;
   assign per_mod       = per_mod_q;
   assign per_bits      = per_bits_q;
-  assign per_mac_index = per_mac_q;
+  assign per_mac_index = per_mac_index_q;
   assign per_quarter   = per_quarter_q;
 
 endmodule
