@@ -194,7 +194,7 @@ module flm_mac (
     wire [16:0] stage_b_rows [0:3];
 
     // Kept widths of the ten stage A rows, row 0 in the low bits
-    localparam [49:0] STAGE_A_WIDTHS = {5'd12, 5'd17, 5'd13, 5'd12, 5'd12, 5'd12, 5'd13, 5'd12, 5'd12, 5'd12};
+    localparam [49:0] STAGE_A_WIDTHS = {5'd12, 5'd15, 5'd13, 5'd12, 5'd12, 5'd12, 5'd13, 5'd12, 5'd12, 5'd12};
 
     genvar side;
     genvar row;
@@ -292,8 +292,9 @@ module flm_mac (
             assign rows_5[8*17 +: 2*17] = rows_4[12*17 +: 2*17];
 
             // Sum stage A register (stage 2)
-            // Only row 8 carries the constant row. The others have zero upper
-            // bits by construction (12 or 13 bits wide), which are not kept.
+            // Only row 8 carries the constant row, whose top two bits stay at
+            // one. The others have zero upper bits by construction (12 or 13
+            // bits wide). Constant bits are not kept.
             reg [7:0] stage_a_signs;
 
             always @(posedge clk)
@@ -309,8 +310,8 @@ module flm_mac (
                 always @(posedge clk)
                     kept <= rows_5[row*17 +: WIDTH];
 
-                if (WIDTH == 17) begin : g_full
-                    assign stage_a_rows[row*17 +: 17] = kept;
+                if (row == 8) begin : g_constant
+                    assign stage_a_rows[row*17 +: 17] = {2'b11, kept};
                 end else begin : g_narrow
                     assign stage_a_rows[row*17 +: 17] = {{(17-WIDTH){1'b0}}, kept};
                 end
