@@ -12,10 +12,15 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-set tree_cells  {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set root_cell   sky130_fd_sc_hd__clkbuf_16
-set max_skew    0.25
-set hold_margin 0.05
+# Strong cells and clusters of 30 registers keep the tree shallow: the
+# insertion budget is 4.0 ns at the slow corner over a 3.5 mm die. A skew
+# limit of 0 asks for no skew on purpose; a bound above it let the builder
+# trade about 1 ns of extra insertion for timing.
+set tree_cells   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set root_cell    sky130_fd_sc_hd__clkbuf_16
+set cluster_size 30
+set max_skew     0
+set hold_margin  0.05
 
 set block [ord::get_db_block]
 
@@ -43,7 +48,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells -max_skew $max_skew -no_gate_clones
+clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells -sink_clustering_size $cluster_size \
+    -max_skew $max_skew -no_gate_clones
 
 foreach inst $clock_gates {
     $inst setDoNotTouch 1
@@ -62,7 +68,8 @@ proc net_driver_of {inst} {
     }
 }
 
-# Nets below a root through tree buffers, with the registers' leaves marked.
+# Nets below a root through tree buffers that clock flip-flops; the nets into
+# clock gates lie higher up the tree.
 proc tree_leaves {root} {
     set leaves {}
     set queue [list $root 0]
@@ -75,7 +82,7 @@ proc tree_leaves {root} {
             if {[regexp {__clk(buf|inv)} $cell match kind]} {
                 set out [[net_driver_of $inst] getNet]
                 lappend queue $out [expr {$inversions + ($kind eq "inv")}]
-            } elseif {[$iterm isClocked] && $inversions % 2 == 0 && $net ni $leaves} {
+            } elseif {[regexp {__s?e?df} $cell] && [$iterm isClocked] && $inversions % 2 == 0 && $net ni $leaves} {
                 lappend leaves $net
             }
         }

@@ -28,7 +28,8 @@ set south_strip     240.0
 set end_gap         16.1
 set macro_grid      6.9
 set macro_grid_lift 0.8
-set mouth_depth     10.0
+set mouth_inside    25.0
+set mouth_outside   10.0
 set revb_window     500.0
 
 # ------------------------------------------------------------------------------
@@ -141,8 +142,9 @@ foreach inst $macros {
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
-# Soft blockages over each channel and its mouths keep the global placer's
-# logic out of the routing channels; legalized buffers may still use them.
+# Soft blockages over the mouths of each channel keep the global placer's
+# logic out of the channel ends, where the crossing nets turn; the middle of
+# a channel takes the logic at the macros' port 0 short-edge pins.
 proc soft_blockage {x1 y1 x2 y2} {
     global dbu block
     set blockage [odb::dbBlockage_create $block \
@@ -154,8 +156,10 @@ proc soft_blockage {x1 y1 x2 y2} {
 for {set column 0} {$column < $per_row - 1} {incr column} {
     set x1 [expr {[lindex $columns $column] + $macro_width}]
     set x2 [lindex $columns [expr {$column + 1}]]
-    soft_blockage $x1 [expr {$north_bottom - $mouth_depth}] $x2 [expr {$north_top + $mouth_depth}]
-    soft_blockage $x1 [expr {$south_bottom - $mouth_depth}] $x2 [expr {$south_top + $mouth_depth}]
+    foreach {bottom top} [list $north_bottom $north_top $south_bottom $south_top] {
+        soft_blockage $x1 [expr {$bottom - $mouth_outside}] $x2 [expr {$bottom + $mouth_inside}]
+        soft_blockage $x1 [expr {$top - $mouth_inside}] $x2 [expr {$top + $mouth_outside}]
+    }
 }
 
 # ------------------------------------------------------------------------------
