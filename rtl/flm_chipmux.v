@@ -203,21 +203,21 @@ module flm_chipmux (
     // MAC fold (stage 4)
     // ------------------------------------------------------------------------
 
-    // Each pair of MAC rows adds up to its sum minus one. Inverting both rows
-    // gives minus the sum, minus one as well, so every pair needs exactly +1
+    // Each pair of MAC rows adds up to minus its sum, minus one. Inverting
+    // both rows gives the sum minus one, so every pair needs exactly +1
     // whatever the PN chips are. The two free carry bits supply it.
     wire [16:0] i_out_rows [0:3];
     wire [16:0] q_out_rows [0:3];
 
-    assign i_out_rows[0] = mac_i_sum   ^ {17{pn_i}};
-    assign i_out_rows[1] = mac_i_carry ^ {17{pn_i}};
-    assign i_out_rows[2] = mac_q_sum   ^ {17{!pn_q}};
-    assign i_out_rows[3] = mac_q_carry ^ {17{!pn_q}};
+    assign i_out_rows[0] = mac_i_sum   ^ {17{!pn_i}};
+    assign i_out_rows[1] = mac_i_carry ^ {17{!pn_i}};
+    assign i_out_rows[2] = mac_q_sum   ^ {17{pn_q}};
+    assign i_out_rows[3] = mac_q_carry ^ {17{pn_q}};
 
-    assign q_out_rows[0] = mac_i_sum   ^ {17{pn_q}};
-    assign q_out_rows[1] = mac_i_carry ^ {17{pn_q}};
-    assign q_out_rows[2] = mac_q_sum   ^ {17{pn_i}};
-    assign q_out_rows[3] = mac_q_carry ^ {17{pn_i}};
+    assign q_out_rows[0] = mac_i_sum   ^ {17{!pn_q}};
+    assign q_out_rows[1] = mac_i_carry ^ {17{!pn_q}};
+    assign q_out_rows[2] = mac_q_sum   ^ {17{!pn_i}};
+    assign q_out_rows[3] = mac_q_carry ^ {17{!pn_i}};
 
     wire [16:0] i_fold_sum;
     wire [16:0] i_fold_carry;

@@ -77,6 +77,7 @@ module flm_lane #(
     wire [11:0] data_q;
     wire        gain_write;
     wire        gain_accept;
+    wire        gain_busy;
     wire [15:0] gain_rdata;
     wire        rpc_late_pulse;
     wire        rpc_miss_pulse;
@@ -146,6 +147,7 @@ module flm_lane #(
         .gain_index     (request_offset[7:2]),
         .gain_wdata     (cfg_wdata[15:0]),
         .gain_accept    (gain_accept),
+        .gain_busy      (gain_busy),
         .gain_rdata     (gain_rdata),
         .rpc_late_pulse (rpc_late_pulse),
         .rpc_miss_pulse (rpc_miss_pulse),
@@ -200,10 +202,12 @@ module flm_lane #(
     wire is_gain   = request_offset[8] && (request_offset[1:0] == 2'b00);
     wire mapped    = is_ctrl || is_status || is_drop || is_late || is_miss || is_gain;
 
-    // A gain write is answered only once the pending register has taken it.
+    // A gain write is answered only once the pending register has taken it,
+    // and a gain read waits while the MAC sums the table after a commit.
     assign gain_write = request_active && request_write && is_gain;
 
-    wire respond     = request_active && (!gain_write || gain_accept);
+    wire gain_read   = request_active && !request_write && is_gain;
+    wire respond     = request_active && (gain_write ? gain_accept : !(gain_read && gain_busy));
     wire write_done  = respond && request_write;
     wire clear_drop  = write_done && is_drop;
     wire clear_late  = write_done && is_late;

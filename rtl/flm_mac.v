@@ -17,6 +17,7 @@ module flm_mac (
     input  wire [5:0]   gain_index,
     input  wire [15:0]  gain_wdata,
     output wire         gain_accept,
+    output wire         gain_busy,
     output wire [15:0]  gain_rdata,
     output reg          rpc_late_pulse,
     output reg          rpc_miss_pulse,
@@ -158,10 +159,75 @@ module flm_mac (
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Gain totals
+    // ------------------------------------------------------------------------
+
+    // The sums need the total of each gain column. After every commit, and
+    // after reset, the table is read once through the read-back multiplexer
+    // and the totals are replaced at the end. A sweep takes 66 cycles, far
+    // less than the shortest gap between a window opening and the next burst.
+    // Gain reads wait while it runs.
+    reg        sweep_active;
+    reg [5:0]  sweep_index;
+    reg        sweep_valid;
+    reg        sweep_first;
+    reg        sweep_final;
+    reg [15:0] sweep_gains;
+    reg [13:0] sweep_rpc;
+    reg [13:0] sweep_drc;
+    reg [13:0] total_rpc;
+    reg [13:0] total_drc;
+
+    wire [5:0]  read_index  = sweep_active ? sweep_index : gain_index;
+    wire [15:0] table_gains = {drc_gains[read_index*8 +: 8], rpc_gains[read_index*8 +: 8]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active <= 1'b1;
+            sweep_index  <= 6'd0;
+            sweep_valid  <= 1'b0;
+            sweep_first  <= 1'b0;
+            sweep_final  <= 1'b0;
+        end else if (commit) begin
+            sweep_active <= 1'b1;
+            sweep_index  <= 6'd0;
+            sweep_valid  <= 1'b0;
+            sweep_first  <= 1'b0;
+            sweep_final  <= 1'b0;
+        end else begin
+            sweep_valid  <= sweep_active;
+            sweep_first  <= sweep_active && (sweep_index == 6'd0);
+            sweep_final  <= sweep_active && (sweep_index == 6'd63);
+            if (sweep_active) begin
+                sweep_index  <= sweep_index + 6'd1;
+                sweep_active <= sweep_index != 6'd63;
+            end
+        end
+    end
+
+    wire [13:0] next_rpc = (sweep_first ? 14'd0 : sweep_rpc) + {6'd0, sweep_gains[7:0]};
+    wire [13:0] next_drc = (sweep_first ? 14'd0 : sweep_drc) + {6'd0, sweep_gains[15:8]};
+
+    always @(posedge clk) begin
+        if (sweep_active)
+            sweep_gains <= table_gains;
+        if (sweep_valid) begin
+            sweep_rpc <= next_rpc;
+            sweep_drc <= next_drc;
+        end
+        if (sweep_valid && sweep_final && !commit) begin
+            total_rpc <= next_rpc;
+            total_drc <= next_drc;
+        end
+    end
+
+    assign gain_busy = sweep_active || sweep_valid;
+
     // Read-back
     wire read_pending = pending_valid && (pending_index == gain_index);
 
-    assign gain_rdata = read_pending ? pending_gains : {drc_gains[gain_index*8 +: 8], rpc_gains[gain_index*8 +: 8]};
+    assign gain_rdata = read_pending ? pending_gains : table_gains;
 
     // ------------------------------------------------------------------------
     // Walsh row of the current MAC chip
@@ -185,16 +251,12 @@ module flm_mac (
     // Sum stages A and B, one tree each for I (RPC) and Q (DRCLock)
     // ------------------------------------------------------------------------
 
-    // Each term is the gain XOR its sign, with the sign bit inverted at
-    // weight 256. The +1 of every negated term goes into a free bit 0 of a
-    // carry row (63 of them) or into the constant row (the 64th). The constant
-    // row also holds -64 x 256 for the sign bits and -1, so the two rows of
-    // each tree add up to the chip value minus one. The fold of stage 4
-    // relies on that bias.
+    // With x the sign bit of a term (RPC bit XOR Walsh chip), a chip value is
+    // the gain total less twice the sum of the gains with x set. The trees add
+    // those gains plus a row H = ~(total >> 1). Doubling the result and
+    // putting ~total[0] in the free bit 0 gives two rows that add up to minus
+    // the chip value, minus one, which is the form the stage 4 fold expects.
     wire [16:0] stage_b_rows [0:3];
-
-    // Kept widths of the ten stage A rows, row 0 in the low bits
-    localparam [49:0] STAGE_A_WIDTHS = {5'd12, 5'd15, 5'd13, 5'd12, 5'd12, 5'd12, 5'd13, 5'd12, 5'd12, 5'd12};
 
     genvar side;
     genvar row;
@@ -202,16 +264,17 @@ module flm_mac (
     generate
         for (side = 0; side < 2; side = side + 1) begin : g_sum
             wire [511:0] gains = (side == 0) ? rpc_gains : drc_gains;
+            wire [13:0]  total = (side == 0) ? total_rpc : total_drc;
             wire [63:0]  signs = rpc_bits[side*64 +: 64] ^ walsh_row;
 
             // Terms
             wire [65*17-1:0] rows_0;
 
             for (term = 0; term < 64; term = term + 1) begin : g_term
-                assign rows_0[term*17 +: 17] = {8'd0, ~signs[term], gains[term*8 +: 8] ^ {8{signs[term]}}};
+                assign rows_0[term*17 +: 17] = {9'd0, gains[term*8 +: 8] & {8{signs[term]}}};
             end
 
-            assign rows_0[64*17 +: 17] = {2'b11, signs[63], {14{~signs[63]}}};
+            assign rows_0[64*17 +: 17] = {4'b1111, ~total[13:1]};
 
             // Level 1, 65 to 44 rows
             wire [44*17-1:0] rows_1;
@@ -221,7 +284,7 @@ module flm_mac (
                     .a     (rows_0[(3*row+0)*17 +: 17]),
                     .b     (rows_0[(3*row+1)*17 +: 17]),
                     .c     (rows_0[(3*row+2)*17 +: 17]),
-                    .fill  (signs[row]),
+                    .fill  (1'b0),
                     .sum   (rows_1[(2*row+0)*17 +: 17]),
                     .carry (rows_1[(2*row+1)*17 +: 17])
                 );
@@ -237,7 +300,7 @@ module flm_mac (
                     .a     (rows_1[(3*row+0)*17 +: 17]),
                     .b     (rows_1[(3*row+1)*17 +: 17]),
                     .c     (rows_1[(3*row+2)*17 +: 17]),
-                    .fill  (signs[21+row]),
+                    .fill  (1'b0),
                     .sum   (rows_2[(2*row+0)*17 +: 17]),
                     .carry (rows_2[(2*row+1)*17 +: 17])
                 );
@@ -253,7 +316,7 @@ module flm_mac (
                     .a     (rows_2[(3*row+0)*17 +: 17]),
                     .b     (rows_2[(3*row+1)*17 +: 17]),
                     .c     (rows_2[(3*row+2)*17 +: 17]),
-                    .fill  (signs[35+row]),
+                    .fill  (1'b0),
                     .sum   (rows_3[(2*row+0)*17 +: 17]),
                     .carry (rows_3[(2*row+1)*17 +: 17])
                 );
@@ -267,7 +330,7 @@ module flm_mac (
                     .a     (rows_3[(3*row+0)*17 +: 17]),
                     .b     (rows_3[(3*row+1)*17 +: 17]),
                     .c     (rows_3[(3*row+2)*17 +: 17]),
-                    .fill  (signs[45+row]),
+                    .fill  (1'b0),
                     .sum   (rows_4[(2*row+0)*17 +: 17]),
                     .carry (rows_4[(2*row+1)*17 +: 17])
                 );
@@ -283,7 +346,7 @@ module flm_mac (
                     .a     (rows_4[(3*row+0)*17 +: 17]),
                     .b     (rows_4[(3*row+1)*17 +: 17]),
                     .c     (rows_4[(3*row+2)*17 +: 17]),
-                    .fill  (signs[51+row]),
+                    .fill  (1'b0),
                     .sum   (rows_5[(2*row+0)*17 +: 17]),
                     .carry (rows_5[(2*row+1)*17 +: 17])
                 );
@@ -292,30 +355,44 @@ module flm_mac (
             assign rows_5[8*17 +: 2*17] = rows_4[12*17 +: 2*17];
 
             // Sum stage A register (stage 2)
-            // Only row 8 carries the constant row, whose top two bits stay at
-            // one. The others have zero upper bits by construction (12 or 13
-            // bits wide). Constant bits are not kept.
-            reg [7:0] stage_a_signs;
+            // Bits that are constant by construction are not kept. Row 8
+            // holds the four constant ones of row H at its top.
+            reg [10:0] stage_a_0;
+            reg [9:0]  stage_a_1;
+            reg [10:0] stage_a_2;
+            reg [9:0]  stage_a_3;
+            reg [10:0] stage_a_4;
+            reg [9:0]  stage_a_5;
+            reg [10:0] stage_a_6;
+            reg [9:0]  stage_a_7;
+            reg [12:0] stage_a_8;
+            reg [9:0]  stage_a_9;
 
-            always @(posedge clk)
-                stage_a_signs <= signs[62:55];
-
-            wire [10*17-1:0] stage_a_rows;
-
-            for (row = 0; row < 10; row = row + 1) begin : g_stage_a
-                localparam [4:0] WIDTH = STAGE_A_WIDTHS[row*5 +: 5];
-
-                reg [WIDTH-1:0] kept;
-
-                always @(posedge clk)
-                    kept <= rows_5[row*17 +: WIDTH];
-
-                if (row == 8) begin : g_constant
-                    assign stage_a_rows[row*17 +: 17] = {2'b11, kept};
-                end else begin : g_narrow
-                    assign stage_a_rows[row*17 +: 17] = {{(17-WIDTH){1'b0}}, kept};
-                end
+            always @(posedge clk) begin
+                stage_a_0 <= rows_5[0*17+0 +: 11];
+                stage_a_1 <= rows_5[1*17+1 +: 10];
+                stage_a_2 <= rows_5[2*17+0 +: 11];
+                stage_a_3 <= rows_5[3*17+2 +: 10];
+                stage_a_4 <= rows_5[4*17+0 +: 11];
+                stage_a_5 <= rows_5[5*17+1 +: 10];
+                stage_a_6 <= rows_5[6*17+0 +: 11];
+                stage_a_7 <= rows_5[7*17+2 +: 10];
+                stage_a_8 <= rows_5[8*17+0 +: 13];
+                stage_a_9 <= rows_5[9*17+1 +: 10];
             end
+
+            wire [10*17-1:0] stage_a_rows = {
+                {6'd0, stage_a_9, 1'b0},
+                {4'b1111, stage_a_8},
+                {5'd0, stage_a_7, 2'b00},
+                {6'd0, stage_a_6},
+                {6'd0, stage_a_5, 1'b0},
+                {6'd0, stage_a_4},
+                {5'd0, stage_a_3, 2'b00},
+                {6'd0, stage_a_2},
+                {6'd0, stage_a_1, 1'b0},
+                {6'd0, stage_a_0}
+            };
 
             // Level 6, 10 to 7 rows
             wire [7*17-1:0] rows_6;
@@ -325,7 +402,7 @@ module flm_mac (
                     .a     (stage_a_rows[(3*row+0)*17 +: 17]),
                     .b     (stage_a_rows[(3*row+1)*17 +: 17]),
                     .c     (stage_a_rows[(3*row+2)*17 +: 17]),
-                    .fill  (stage_a_signs[row]),
+                    .fill  (1'b0),
                     .sum   (rows_6[(2*row+0)*17 +: 17]),
                     .carry (rows_6[(2*row+1)*17 +: 17])
                 );
@@ -341,7 +418,7 @@ module flm_mac (
                     .a     (rows_6[(3*row+0)*17 +: 17]),
                     .b     (rows_6[(3*row+1)*17 +: 17]),
                     .c     (rows_6[(3*row+2)*17 +: 17]),
-                    .fill  (stage_a_signs[3+row]),
+                    .fill  (1'b0),
                     .sum   (rows_7[(2*row+0)*17 +: 17]),
                     .carry (rows_7[(2*row+1)*17 +: 17])
                 );
@@ -352,55 +429,63 @@ module flm_mac (
             // Level 8, 5 to 4 rows
             wire [4*17-1:0] rows_8;
 
-            flm_csa_row u_level_8 (
-                .a     (rows_7[0*17 +: 17]),
-                .b     (rows_7[1*17 +: 17]),
-                .c     (rows_7[2*17 +: 17]),
-                .fill  (stage_a_signs[5]),
-                .sum   (rows_8[0*17 +: 17]),
-                .carry (rows_8[1*17 +: 17])
-            );
+            for (row = 0; row < 1; row = row + 1) begin : g_level_8
+                flm_csa_row u_row (
+                    .a     (rows_7[(3*row+0)*17 +: 17]),
+                    .b     (rows_7[(3*row+1)*17 +: 17]),
+                    .c     (rows_7[(3*row+2)*17 +: 17]),
+                    .fill  (1'b0),
+                    .sum   (rows_8[(2*row+0)*17 +: 17]),
+                    .carry (rows_8[(2*row+1)*17 +: 17])
+                );
+            end
 
             assign rows_8[2*17 +: 2*17] = rows_7[3*17 +: 2*17];
 
             // Level 9, 4 to 3 rows
             wire [3*17-1:0] rows_9;
 
-            flm_csa_row u_level_9 (
-                .a     (rows_8[0*17 +: 17]),
-                .b     (rows_8[1*17 +: 17]),
-                .c     (rows_8[2*17 +: 17]),
-                .fill  (stage_a_signs[6]),
-                .sum   (rows_9[0*17 +: 17]),
-                .carry (rows_9[1*17 +: 17])
-            );
+            for (row = 0; row < 1; row = row + 1) begin : g_level_9
+                flm_csa_row u_row (
+                    .a     (rows_8[(3*row+0)*17 +: 17]),
+                    .b     (rows_8[(3*row+1)*17 +: 17]),
+                    .c     (rows_8[(3*row+2)*17 +: 17]),
+                    .fill  (1'b0),
+                    .sum   (rows_9[(2*row+0)*17 +: 17]),
+                    .carry (rows_9[(2*row+1)*17 +: 17])
+                );
+            end
 
             assign rows_9[2*17 +: 17] = rows_8[3*17 +: 17];
 
             // Level 10, 3 to 2 rows
-            wire [16:0] final_sum;
-            wire [16:0] final_carry;
+            wire [2*17-1:0] rows_10;
 
-            flm_csa_row u_level_10 (
-                .a     (rows_9[0*17 +: 17]),
-                .b     (rows_9[1*17 +: 17]),
-                .c     (rows_9[2*17 +: 17]),
-                .fill  (stage_a_signs[7]),
-                .sum   (final_sum),
-                .carry (final_carry)
-            );
-
-            // Sum stage B register (stage 3)
-            reg [16:0] stage_b_sum;
-            reg [16:0] stage_b_carry;
-
-            always @(posedge clk) begin
-                stage_b_sum   <= final_sum;
-                stage_b_carry <= final_carry;
+            for (row = 0; row < 1; row = row + 1) begin : g_level_10
+                flm_csa_row u_row (
+                    .a     (rows_9[(3*row+0)*17 +: 17]),
+                    .b     (rows_9[(3*row+1)*17 +: 17]),
+                    .c     (rows_9[(3*row+2)*17 +: 17]),
+                    .fill  (1'b0),
+                    .sum   (rows_10[(2*row+0)*17 +: 17]),
+                    .carry (rows_10[(2*row+1)*17 +: 17])
+                );
             end
 
-            assign stage_b_rows[2*side+0] = stage_b_sum;
-            assign stage_b_rows[2*side+1] = stage_b_carry;
+            // Sum stage B register (stage 3)
+            // Bit 15 of the sum row is always one and the low two bits of the
+            // carry row are zeros, so they are not kept. Bit 16 of both rows
+            // is lost in the doubling.
+            reg [14:0] stage_b_sum;
+            reg [13:0] stage_b_carry;
+
+            always @(posedge clk) begin
+                stage_b_sum   <= rows_10[0*17+0 +: 15];
+                stage_b_carry <= rows_10[1*17+2 +: 14];
+            end
+
+            assign stage_b_rows[2*side+0] = {1'b1, stage_b_sum, ~total[0]};
+            assign stage_b_rows[2*side+1] = {stage_b_carry, 3'b000};
         end
     endgenerate
 
