@@ -137,6 +137,7 @@ module flm #(
     ) u_ingress (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .tb_aligned      (tb_aligned),
         .tb_epoch        (tb_epoch),
         .cb_tvalid       (cb_tvalid),
@@ -214,6 +215,7 @@ module flm #(
         .pslverr         (pslverr),
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .tb_aligned      (tb_aligned),
         .sync_miss_pulse (sync_miss_pulse),
         .bad_lane_pulse  (bad_lane_pulse),

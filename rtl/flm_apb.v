@@ -21,6 +21,7 @@ module flm_apb #(
     // Core side
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
     input  wire                tb_aligned,
     input  wire                sync_miss_pulse,
     input  wire                bad_lane_pulse,
@@ -123,7 +124,8 @@ module flm_apb #(
         end
     end
 
-    // Held request, in neither reset
+    // Held request, in neither reset. Its enable comes from the APB pins, so
+    // it stays a multiplexer rather than a clock gate.
     always @(posedge pclk) begin
         if (launch) begin
             hold_addr_q  <= paddr;
@@ -187,8 +189,6 @@ module flm_apb #(
             core_state_q <= CORE_IDLE;
             decode_q     <= 1'b0;
             cfg_valid    <= 1'b0;
-            cfg_write    <= 1'b0;
-            cfg_addr     <= 16'd0;
         end else begin
             core_up_q <= 1'b1;
 
@@ -202,8 +202,6 @@ module flm_apb #(
                     if (accept) begin
                         core_state_q <= CORE_BUSY;
                         decode_q     <= 1'b1;
-                        cfg_write    <= hold_write_q;
-                        cfg_addr     <= hold_addr_q;
                     end
                 end
                 CORE_BUSY: begin
@@ -231,11 +229,29 @@ module flm_apb #(
         end
     end
 
-    // Write data, used only with cfg_valid or in the decode cycle
-    always @(posedge clk) begin
-        if (accept) begin
-            cfg_wdata <= hold_wdata_q;
+    // Request copied into the core, on a clock gated by its acceptance
+    wire accept_clk;
+
+    flm_clkgate u_accept_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (accept_clk)
+    );
+
+    always @(posedge accept_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_write <= 1'b0;
+            cfg_addr  <= 16'd0;
+        end else begin
+            cfg_write <= hold_write_q;
+            cfg_addr  <= hold_addr_q;
         end
+    end
+
+    // Write data is used only with cfg_valid or in the decode cycle
+    always @(posedge accept_clk) begin
+        cfg_wdata <= hold_wdata_q;
     end
 
     // Result, in neither reset
@@ -260,11 +276,20 @@ module flm_apb #(
         end
     end
 
-    always @(posedge clk) begin
+    wire result_clk;
+
+    flm_clkgate u_result_gate (
+        .clk         (clk),
+        .enable      (global_done || lane_ack),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk) begin
         if (global_done) begin
             result_rdata_q <= global_rdata;
             result_err_q   <= !global_hit;
-        end else if (lane_ack) begin
+        end else begin
             result_rdata_q <= lane_rdata;
             result_err_q   <= lane_err;
         end

@@ -8,6 +8,7 @@ module flm_ingress #(
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
     input  wire               tb_aligned,
     input  wire               tb_epoch,
 
@@ -92,14 +93,30 @@ module flm_ingress #(
         end
     end
 
-    always @(posedge clk) begin
-        if (cb_tready) begin
-            port_data_q <= cb_tdata;
-        end
+    // Data registers on gated clocks, without enable multiplexers
+    wire port_clk;
+    wire skid_clk;
 
-        if (port_to_skid) begin
-            skid_data_q <= port_data_q;
-        end
+    flm_clkgate u_port_gate (
+        .clk         (clk),
+        .enable      (cb_tready),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    flm_clkgate u_skid_gate (
+        .clk         (clk),
+        .enable      (port_to_skid),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge port_clk) begin
+        port_data_q <= cb_tdata;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data_q <= port_data_q;
     end
 
     // ------------------------------------------------------------------------
@@ -129,10 +146,17 @@ module flm_ingress #(
         end
     end
 
-    always @(posedge clk) begin
-        if (head_go) begin
-            beat_data <= head_data;
-        end
+    wire beat_clk;
+
+    flm_clkgate u_beat_gate (
+        .clk         (clk),
+        .enable      (head_go),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    always @(posedge beat_clk) begin
+        beat_data <= head_data;
     end
 
     // ------------------------------------------------------------------------

@@ -48,7 +48,7 @@ module flm_outstage #(
         end
     endgenerate
 
-    // Strobe from the second chip after alignment on
+    // No strobe until chip 0 has reached every output register
     reg first_chip_done_q;
 
     always @(posedge clk or negedge rst_n) begin
