@@ -12,11 +12,16 @@ Invermere-FLM Integration Notes
 
 Invermere-FLM is the forward-link slot builder of the EV-DO modem, one flat
 block named ``flm`` on sky130_fd_sc_hd with one
-sky130_sram_2kbyte_1rw1r_32x512_8 macro per lane. Each lane emits one complex
-chip every 84 cycles of the 103.2192 MHz core clock. The block is delivered
-in two revisions. Revision B differs from the base only in the position of
-samp_out and in its port budgets. The binding description is the
-Invermere-FLM Specification, and these notes cite it by section.
+sky130_sram_2kbyte_1rw1r_32x512_8 macro per lane. It has eight lanes, so the
+modem carries three blocks for its 24 sector-carriers. Each lane emits one
+complex chip every 84 cycles of the 103.2192 MHz core clock. The die is
+planned at 3,487.26 x 1,748.96 um and is frozen at RTL freeze
+(Invermere-FLM Specification, section 13.1).
+
+The block is delivered in two revisions. Revision B differs from the base
+only in the position of samp_out and in its port budgets. The binding
+description is the Invermere-FLM Specification, and these notes cite it by
+section.
 
 2 Views
 =======
@@ -133,8 +138,8 @@ block from the south in that revision.
 The supplies are vccd1 and vssd1. Their pins are the horizontal met5 straps
 of the block, 3.2 um wide, one of each supply every 50 um, running across the
 full width. The chip grid joins them at the west and east die edges. The
-block's power is estimated at 100 mW at LANES = 10, of which the SRAMs take
-40 mW at 4 mW each (Invermere-FLM Specification, section 15).
+block's power is estimated at 100 mW, of which the eight SRAMs take 32 mW at
+4 mW each (Invermere-FLM Specification, section 15).
 
 The block's limit is a static drop of 3% of 1.60 V on each rail, measured
 from the ends of its met5 straps, and the estimate is about 7 mV fed from
