@@ -321,6 +321,12 @@ after bit L - 1. The preamble is sent in its first slot only. A slot of a
 transmitting lane with no packet in transmission on its interlace is idle:
 its data chips are zero, and its pilot and MAC fields are sent as usual.
 
+The scheduler sends a header for an interlace only when no packet waits
+there, that is from the decision point at which the previous packet started
+(its last beat was taken by that slot's cutoff) or was dropped. A second
+header while a packet waits is dropped as full. The scheduler alternates the
+tag with each header of an interlace.
+
 A terminate names the lane, interlace and tag of the packet in transmission,
 and ends it at the interlace's next decision point. A terminate for a packet
 that already has one pending is taken and changes nothing.
@@ -335,7 +341,8 @@ DROP_COUNT (or in BAD_LANE when cb_tdest is LANES or more):
 * a header that finds a waiting packet on its interlace (full), or fewer
   free pages than PAGES
 * a data beat with no packet being written on its interlace, or beyond
-  512 x PAGES bits
+  512 x PAGES bits (a dropped beat with cb_tlast high still completes its
+  packet, so an overlong packet never blocks its interlace)
 * a terminate whose tag does not match the packet in transmission on its
   interlace, or with no packet in transmission
 * a beat of kind 3
@@ -568,9 +575,15 @@ first take of slot n is at local cycle (n - 1, 2032, 0), after the decision
 point.
 
 Packets complete and terminates are matched to cutoffs by their beat_epoch. At
-every decision point the store marks as eligible each complete waiting packet
-and each pending terminate whose epoch differs from lt_epoch. Only eligible
-packets start and only eligible terminates end a packet.
+every decision point, for all four interlaces and whether the lane transmits
+or not, the store marks as eligible each complete waiting packet and each
+pending terminate whose epoch differs from lt_epoch. Only eligible packets
+start and only eligible terminates end a packet. Marking at every decision
+point matters because a one-bit epoch would alias if it were marked only at
+the decision points of the beat's own interlace. Every beat taken at the port
+at or before a cutoff must reach its store before the decision point, which
+comes 84 + k cycles later. The ingress path takes at most 3 cycles and a write
+buffer waits at most 16, so the bound holds with a margin of over 60 cycles.
 
 The SRAM is read and written on port 0 only. Its inputs are registered by the
 macro on the rising edge, read data leaves it after the falling edge, and
