@@ -36,9 +36,10 @@ module flm_apb #(
     output reg  [10:0]         pilot_level
 );
 
-    localparam [31:0] ID_VALUE  = 32'h464C_0000 + LANES;
-    localparam [16:0] LANE_BASE = 17'h0_1000;
-    localparam [16:0] LANE_END  = LANE_BASE + 17'h0_0200 * LANES;
+    localparam integer LANE_COUNT = LANES;
+    localparam [31:0]  ID_VALUE   = 32'h464C_0000 + {27'd0, LANE_COUNT[4:0]};
+    localparam [16:0]  LANE_BASE  = 17'h0_1000;
+    localparam [16:0]  LANE_END   = LANE_BASE + 17'h0_0200 * {12'd0, LANE_COUNT[4:0]};
 
     // Core state, Gray coded because it crosses to pclk
     localparam [1:0] CORE_IDLE    = 2'b00;

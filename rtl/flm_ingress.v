@@ -38,7 +38,8 @@ module flm_ingress #(
     output reg                bad_lane_pulse
 );
 
-    localparam [3:0] LAST_LANE = LANES - 1;
+    localparam integer LANE_COUNT = LANES;
+    localparam [3:0]   LAST_LANE  = LANE_COUNT[3:0] - 4'd1;
 
     // ------------------------------------------------------------------------
     // Port register and skid register

@@ -17,7 +17,8 @@ module flm_outstage #(
     output reg                 chip_strobe
 );
 
-    localparam [6:0] STROBE_PHASE = LANES - 1;
+    localparam integer LANE_COUNT   = LANES;
+    localparam [6:0]   STROBE_PHASE = LANE_COUNT[6:0] - 7'd1;
 
     // Output register of each lane, loaded at global phase k
     genvar k;

@@ -20,7 +20,8 @@ module flm_rpc_port #(
     output reg          bad_rpc_pulse
 );
 
-    localparam [4:0] LANE_LIMIT = LANES;
+    localparam integer LANE_COUNT = LANES;
+    localparam [4:0]   LANE_LIMIT = LANE_COUNT[4:0];
 
     // Stage 0, words before alignment are not taken
     always @(posedge clk or negedge rst_n) begin
