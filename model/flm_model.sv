@@ -5,6 +5,9 @@
 
 package flm_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int     MAX_LANES     = 14;
   localparam int     CHIP_CYCLES   = 84;
   localparam int     SLOT_CHIPS    = 2048;
@@ -93,11 +96,6 @@ package flm_model_pkg;
     int        preamble;
   endclass
 
-  class flm_credit;
-    longint due;
-    int     pages;
-  endclass
-
   // ==========================================================================
   // Lane
   // ==========================================================================
@@ -119,7 +117,8 @@ package flm_model_pkg;
     flm_slot_record slots[longint];
 
     // credits
-    flm_credit credits_due[$];
+    longint    credit_due[$];
+    int        credit_pages[$];
     longint    credits_freed;
     longint    credits_returned;
     longint    credits_owed;
@@ -162,7 +161,8 @@ package flm_model_pkg;
         waiting[i] = null;
       end
       slots.delete();
-      credits_due.delete();
+      credit_due.delete();
+      credit_pages.delete();
       credits_freed = 0;
       credits_returned = 0;
       credits_owed = 0;
@@ -197,6 +197,12 @@ package flm_model_pkg;
       if (!slots.exists(slot))
         return 0;
       return slots[slot].transmitted;
+    endfunction
+
+    function flm_packet slot_packet(longint slot);
+      if (!slots.exists(slot))
+        return null;
+      return slots[slot].packet;
     endfunction
 
     function bit [1023:0] gain_vector();
@@ -238,13 +244,16 @@ package flm_model_pkg;
 
     // Core reset, gain table kept
     function void reset();
+      flm_lane_model ln;
       aligned = 0;
       pilot_level = 512;
       sync_miss = 0;
       bad_lane = 0;
       bad_rpc = 0;
-      for (int k = 0; k < MAX_LANES; k++)
-        lane[k].reset();
+      for (int k = 0; k < MAX_LANES; k++) begin
+        ln = lane[k];
+        ln.reset();
+      end
     endfunction
 
     function void complain(string text);
@@ -306,12 +315,14 @@ package flm_model_pkg;
     // ------------------------------------------------------------------------
 
     function void align();
+      flm_lane_model ln;
       aligned = 1;
       for (int k = 0; k < lanes; k++) begin
-        if (lane[k].enable) begin
-          lane[k].locking = 1;
-          lane[k].lock_start = 0;
-          lane[k].offset_used = lane[k].offset_register;
+        ln = lane[k];
+        if (ln.enable) begin
+          ln.locking = 1;
+          ln.lock_start = 0;
+          ln.offset_used = ln.offset_register;
         end
       end
     endfunction
@@ -332,40 +343,46 @@ package flm_model_pkg;
 
     function void lane_control(int k, bit [31:0] value, longint g_start, longint g_end);
       bit new_enable;
+      flm_lane_model ln;
+      ln = lane[k];
       new_enable = value[0];
       check_decision_free(k, g_start, g_end, "LANE_CTRL write");
-      lane[k].offset_register = int'(value[24:16]);
-      if (new_enable && !lane[k].enable && aligned) begin
-        lane[k].locking = 1;
-        lane[k].lock_start = g_end;
-        lane[k].offset_used = lane[k].offset_register;
+      ln.offset_register = int'(value[24:16]);
+      if (new_enable && !ln.enable && aligned) begin
+        ln.locking = 1;
+        ln.lock_start = g_end;
+        ln.offset_used = ln.offset_register;
       end
       if (!new_enable)
-        lane[k].locking = 0;
-      lane[k].enable = new_enable;
+        ln.locking = 0;
+      ln.enable = new_enable;
     endfunction
 
     function void check_decision_free(int k, longint g_start, longint g_end, string what);
       longint slot;
+      flm_lane_model ln;
+      ln = lane[k];
       if (!aligned)
         return;
-      slot = (g_start - lane[k].decision_point(1)) / SLOT_CYCLES + 1;
-      if (g_start < lane[k].decision_point(1))
+      slot = (g_start - ln.decision_point(1)) / SLOT_CYCLES + 1;
+      if (g_start < ln.decision_point(1))
         slot = 1;
-      if (lane[k].decision_point(slot) < g_start)
+      if (ln.decision_point(slot) < g_start)
         slot++;
-      if (lane[k].decision_point(slot) <= g_end)
+      if (ln.decision_point(slot) <= g_end)
         note_ambiguous($sformatf("%s on lane %0d spans the decision point of slot %0d", what, k, slot));
     endfunction
 
     function longint first_opening_after(int k, longint g);
       longint burst;
+      flm_lane_model ln;
+      ln = lane[k];
       burst = 0;
       if (g >= 0)
         burst = (g / (CHIP_CYCLES * SLOT_CHIPS)) * 4;
       if (burst > 0)
         burst = burst - 1;
-      while (lane[k].opening(burst) <= g)
+      while (ln.opening(burst) <= g)
         burst++;
       return burst;
     endfunction
@@ -377,31 +394,62 @@ package flm_model_pkg;
       longint earliest;
       longint burst_early;
       longint burst_late;
+      flm_lane_model ln;
+      ln = lane[k];
       if (!aligned) begin
-        lane[k].gains[entry] = value;
-        lane[k].pending_valid = 0;
+        ln.gains[entry] = value;
+        ln.pending_valid = 0;
         return;
       end
+      // A commit during this access means the write waited behind it
       earliest = g_start;
-      if (lane[k].pending_valid && lane[k].pending_commit >= g_start)
-        earliest = lane[k].pending_commit;
-      if (lane[k].pending_valid && lane[k].pending_commit > g_end)
+      if (ln.pending_valid && ln.pending_commit >= g_start)
+        earliest = ln.pending_commit;
+      if (ln.last_commit >= g_start)
+        earliest = ln.last_commit;
+      if (ln.pending_valid && ln.pending_commit > g_end)
         complain($sformatf("lane %0d took a second gain write at %0d before committing the first at %0d",
-                           k, g_end, lane[k].pending_commit));
+                           k, g_end, ln.pending_commit));
       burst_early = first_opening_after(k, earliest);
       burst_late = first_opening_after(k, g_end);
       if (burst_early != burst_late)
         note_ambiguous($sformatf("gain write on lane %0d from %0d to %0d spans a window opening", k, g_start, g_end));
-      lane[k].pending_valid = 1;
-      lane[k].pending_entry = entry;
-      lane[k].pending_value = value;
-      lane[k].pending_commit = lane[k].opening(burst_late);
+      ln.pending_valid = 1;
+      ln.pending_entry = entry;
+      ln.pending_value = value;
+      ln.pending_commit = ln.opening(burst_late);
+    endfunction
+
+    // Bench updates after a read-back
+    function void set_gain(int k, int entry, bit [15:0] value);
+      flm_lane_model ln;
+      ln = lane[k];
+      ln.gains[entry] = value;
+    endfunction
+
+    function void set_offset_register(int k, int offset);
+      flm_lane_model ln;
+      ln = lane[k];
+      ln.offset_register = offset;
+    endfunction
+
+    // Offsets of DROP_COUNT, RPC_LATE and RPC_MISS
+    function void clear_lane_counter(int k, int offset);
+      flm_lane_model ln;
+      ln = lane[k];
+      case (offset)
+        8:       ln.drop_count = 0;
+        12:      ln.rpc_late = 0;
+        default: ln.rpc_miss = 0;
+      endcase
     endfunction
 
     function bit [15:0] gain_read(int k, int entry);
-      if (lane[k].pending_valid && lane[k].pending_entry == entry)
-        return lane[k].pending_value;
-      return lane[k].gains[entry];
+      flm_lane_model ln;
+      ln = lane[k];
+      if (ln.pending_valid && ln.pending_entry == entry)
+        return ln.pending_value;
+      return ln.gains[entry];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -410,17 +458,19 @@ package flm_model_pkg;
 
     function void rpc_word(longint g, int k, bit [127:0] data);
       longint burst;
+      flm_lane_model ln;
+      ln = lane[k];
       if (!aligned)
         return;
       if (k >= lanes) begin
         bad_rpc = bump(bad_rpc);
         return;
       end
-      burst = lane[k].next_deadline_burst;
-      if (g >= lane[k].opening(burst) && g <= lane[k].deadline(burst))
-        lane[k].window_word[burst] = data;
+      burst = ln.next_deadline_burst;
+      if (g >= ln.opening(burst) && g <= ln.deadline(burst))
+        ln.window_word[burst] = data;
       else
-        lane[k].rpc_late = bump(lane[k].rpc_late);
+        ln.rpc_late = bump(ln.rpc_late);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -430,6 +480,8 @@ package flm_model_pkg;
     function void beat(longint g, int k, int interlace, int kind, bit last, bit [63:0] data);
       flm_packet packet;
       int pages;
+      flm_lane_model ln;
+      ln = lane[k];
       if (k >= lanes) begin
         bad_lane = bump(bad_lane);
         return;
@@ -439,7 +491,7 @@ package flm_model_pkg;
         KIND_HEADER: begin
           pages = int'(data[5:0]);
           if (pages == 0 || pages > 32 || data[8:7] == 3 || last
-              || lane[k].waiting[interlace] != null || lane[k].free_pages < pages) begin
+              || ln.waiting[interlace] != null || ln.free_pages < pages) begin
             drop(k);
             if (pages > 0)
               free(k, pages, g + 4 * lanes + 16 + 20);
@@ -462,13 +514,13 @@ package flm_model_pkg;
           packet.slots_sent = 0;
           packet.stream_pos = 0;
           packet.terminate_pending = 0;
-          lane[k].free_pages -= pages;
-          lane[k].waiting[interlace] = packet;
+          ln.free_pages -= pages;
+          ln.waiting[interlace] = packet;
         end
 
         KIND_DATA: begin
-          packet = lane[k].waiting[interlace];
-          if (packet == null || packet.complete || packet.beats.size() >= 8 * packet.pages) begin
+          packet = ln.waiting[interlace];
+          if (!writable(packet)) begin
             drop(k);
             return;
           end
@@ -480,8 +532,8 @@ package flm_model_pkg;
         end
 
         KIND_TERMINATE: begin
-          packet = lane[k].transmitting[interlace];
-          if (packet == null || packet.tag != int'(data[0])) begin
+          packet = ln.transmitting[interlace];
+          if (!tag_matches(packet, int'(data[0]))) begin
             drop(k);
             return;
           end
@@ -496,48 +548,73 @@ package flm_model_pkg;
       endcase
     endfunction
 
+    // Written out in full: a null handle must never be dereferenced, and the
+    // simulator may evaluate both sides of a logical operator.
+    function bit writable(flm_packet packet);
+      if (packet == null)
+        return 0;
+      if (packet.complete)
+        return 0;
+      return packet.beats.size() < 8 * packet.pages;
+    endfunction
+
+    function bit tag_matches(flm_packet packet, int tag);
+      if (packet == null)
+        return 0;
+      return packet.tag == tag;
+    endfunction
+
     function void drop(int k);
-      lane[k].drop_count = bump(lane[k].drop_count);
+      flm_lane_model ln;
+      ln = lane[k];
+      ln.drop_count = bump(ln.drop_count);
     endfunction
 
     // Frees are kept in order of their due cycle
     function void free(int k, int pages, longint due);
-      flm_credit credit;
+      flm_lane_model ln;
       int n;
-      credit = new();
-      credit.due = due;
-      credit.pages = pages;
-      n = lane[k].credits_due.size();
-      while (n > 0 && lane[k].credits_due[n - 1].due > due)
+      ln = lane[k];
+      n = ln.credit_due.size();
+      while (n > 0) begin
+        if (ln.credit_due[n - 1] <= due)
+          break;
         n--;
-      lane[k].credits_due.insert(n, credit);
-      lane[k].credits_freed += pages;
+      end
+      ln.credit_due.insert(n, due);
+      ln.credit_pages.insert(n, pages);
+      ln.credits_freed += pages;
     endfunction
 
     // Returned pages must never run ahead of freed ones, and must catch up by
     // each free's due cycle.
     function void credit_return(longint g, int k, int pages);
+      flm_lane_model ln;
+      ln = lane[k];
       if (k >= lanes) begin
         complain($sformatf("credit return for lane %0d at %0d", k, g));
         return;
       end
-      lane[k].credits_returned += pages;
-      if (lane[k].credits_returned > lane[k].credits_freed)
+      ln.credits_returned += pages;
+      if (ln.credits_returned > ln.credits_freed)
         complain($sformatf("lane %0d has returned %0d pages by %0d, only %0d were freed",
-                           k, lane[k].credits_returned, g, lane[k].credits_freed));
+                           k, ln.credits_returned, g, ln.credits_freed));
     endfunction
 
     function void credit_check(longint g);
-      flm_credit credit;
+      flm_lane_model ln;
       for (int k = 0; k < lanes; k++) begin
-        while (lane[k].credits_due.size() > 0 && lane[k].credits_due[0].due < g) begin
-          credit = lane[k].credits_due.pop_front();
-          lane[k].credits_owed += credit.pages;
+        ln = lane[k];
+        while (ln.credit_due.size() > 0) begin
+          if (ln.credit_due[0] >= g)
+            break;
+          void'(ln.credit_due.pop_front());
+          ln.credits_owed += ln.credit_pages.pop_front();
         end
-        if (lane[k].credits_returned < lane[k].credits_owed) begin
+        if (ln.credits_returned < ln.credits_owed) begin
           complain($sformatf("lane %0d has returned %0d pages by %0d, %0d were due",
-                             k, lane[k].credits_returned, g, lane[k].credits_owed));
-          lane[k].credits_returned = lane[k].credits_owed;
+                             k, ln.credits_returned, g, ln.credits_owed));
+          ln.credits_returned = ln.credits_owed;
         end
       end
     endfunction
@@ -558,31 +635,35 @@ package flm_model_pkg;
 
     function void opening_event(longint g, int k);
       longint burst;
-      burst = lane[k].next_opening_burst;
-      if (g != lane[k].opening(burst))
+      flm_lane_model ln;
+      ln = lane[k];
+      burst = ln.next_opening_burst;
+      if (g != ln.opening(burst))
         return;
-      if (lane[k].pending_valid && lane[k].pending_commit <= g) begin
-        lane[k].gains[lane[k].pending_entry] = lane[k].pending_value;
-        lane[k].pending_valid = 0;
-        lane[k].last_commit = g;
+      if (ln.pending_valid && ln.pending_commit <= g) begin
+        ln.gains[ln.pending_entry] = ln.pending_value;
+        ln.pending_valid = 0;
+        ln.last_commit = g;
       end
-      lane[k].burst_gains[burst] = lane[k].gain_vector();
-      lane[k].next_opening_burst = burst + 1;
+      ln.burst_gains[burst] = ln.gain_vector();
+      ln.next_opening_burst = burst + 1;
     endfunction
 
     function void deadline_event(longint g, int k);
       longint burst;
-      burst = lane[k].next_deadline_burst;
-      if (g != lane[k].deadline(burst))
+      flm_lane_model ln;
+      ln = lane[k];
+      burst = ln.next_deadline_burst;
+      if (g != ln.deadline(burst))
         return;
-      if (lane[k].window_word.exists(burst)) begin
-        lane[k].last_word = lane[k].window_word[burst];
-        lane[k].window_word.delete(burst);
-      end else if (lane[k].slot_transmitted(burst / 4)) begin
-        lane[k].rpc_miss = bump(lane[k].rpc_miss);
+      if (ln.window_word.exists(burst)) begin
+        ln.last_word = ln.window_word[burst];
+        ln.window_word.delete(burst);
+      end else if (ln.slot_transmitted(burst / 4)) begin
+        ln.rpc_miss = bump(ln.rpc_miss);
       end
-      lane[k].burst_word[burst] = lane[k].last_word;
-      lane[k].next_deadline_burst = burst + 1;
+      ln.burst_word[burst] = ln.last_word;
+      ln.next_deadline_burst = burst + 1;
     endfunction
 
     function void decision_event(longint g, int k);
@@ -592,17 +673,19 @@ package flm_model_pkg;
       bit go;
       flm_packet packet;
       flm_slot_record record;
+      flm_lane_model ln;
+      ln = lane[k];
 
-      if (g < lane[k].decision_point(1))
+      if (g < ln.decision_point(1))
         return;
-      if ((g - lane[k].decision_point(1)) % SLOT_CYCLES != 0)
+      if ((g - ln.decision_point(1)) % SLOT_CYCLES != 0)
         return;
-      slot = (g - lane[k].decision_point(1)) / SLOT_CYCLES + 1;
+      slot = (g - ln.decision_point(1)) / SLOT_CYCLES + 1;
       cutoff = CHIP_CYCLES * (SLOT_CHIPS * (slot - 1) + CUTOFF_CHIP);
       interlace = int'(slot % 4);
 
-      go = lane[k].enable && lane[k].locking;
-      if (go && g < lane[k].lock_start + LOCK_CYCLES) begin
+      go = ln.enable && ln.locking;
+      if (go && g < ln.lock_start + LOCK_CYCLES) begin
         note_ambiguous($sformatf("lane %0d may not have locked by slot %0d", k, slot));
         go = 0;
       end
@@ -611,27 +694,27 @@ package flm_model_pkg;
       record.transmitted = go;
       record.packet = null;
       record.preamble = 0;
-      lane[k].slots[slot] = record;
+      ln.slots[slot] = record;
       if (!go)
         return;
 
-      packet = lane[k].transmitting[interlace];
+      packet = ln.transmitting[interlace];
       if (packet != null) begin
         if (packet.slots_sent >= packet.slots || (packet.terminate_pending && packet.terminate_cycle <= cutoff)) begin
-          lane[k].free_pages += packet.pages;
+          ln.free_pages += packet.pages;
           free(k, packet.pages, g + 4 * lanes + 16);
-          lane[k].transmitting[interlace] = null;
+          ln.transmitting[interlace] = null;
         end
       end
 
-      packet = lane[k].waiting[interlace];
-      if (lane[k].transmitting[interlace] == null && packet != null)
+      packet = ln.waiting[interlace];
+      if (ln.transmitting[interlace] == null && packet != null)
         if (packet.complete && packet.last_cycle <= cutoff) begin
-          lane[k].transmitting[interlace] = packet;
-          lane[k].waiting[interlace] = null;
+          ln.transmitting[interlace] = packet;
+          ln.waiting[interlace] = null;
         end
 
-      packet = lane[k].transmitting[interlace];
+      packet = ln.transmitting[interlace];
       if (packet != null) begin
         record.packet = packet;
         record.stream_pos = packet.stream_pos;
@@ -656,6 +739,8 @@ package flm_model_pkg;
       int pn_index;
       int sign_i;
       int sign_q;
+      flm_lane_model ln;
+      ln = lane[k];
 
       chip_i = 0;
       chip_q = 0;
@@ -663,7 +748,7 @@ package flm_model_pkg;
         return;
       slot = m / SLOT_CHIPS;
       in_slot = int'(m % SLOT_CHIPS);
-      if (!lane[k].slot_transmitted(slot))
+      if (!ln.slot_transmitted(slot))
         return;
 
       half = in_slot / 1024;
@@ -677,7 +762,7 @@ package flm_model_pkg;
         value_q = 0;
       end
 
-      pn_index = int'(((m % PN_LENGTH) - 64 * lane[k].offset_used + 4 * PN_LENGTH) % PN_LENGTH);
+      pn_index = int'(((m % PN_LENGTH) - 64 * ln.offset_used + 4 * PN_LENGTH) % PN_LENGTH);
       sign_i = pn_i[pn_index] ? -1 : 1;
       sign_q = pn_q[pn_index] ? -1 : 1;
       chip_i = saturate12(value_i * sign_i - value_q * sign_q);
@@ -688,14 +773,16 @@ package flm_model_pkg;
       bit [127:0] word;
       bit [1023:0] table_bits;
       int walsh;
+      flm_lane_model ln;
+      ln = lane[k];
       value_i = 0;
       value_q = 0;
-      if (!lane[k].burst_word.exists(burst) || !lane[k].burst_gains.exists(burst)) begin
+      if (!ln.burst_word.exists(burst) || !ln.burst_gains.exists(burst)) begin
         complain($sformatf("lane %0d burst %0d has no word or gains", k, burst));
         return;
       end
-      word = lane[k].burst_word[burst];
-      table_bits = lane[k].burst_gains[burst];
+      word = ln.burst_word[burst];
+      table_bits = ln.burst_gains[burst];
       for (int i = 0; i < 64; i++) begin
         walsh = parity6(i & c) ? -1 : 1;
         value_i += (word[i] ? -1 : 1) * int'(table_bits[16 * i +: 8]) * walsh;
@@ -714,10 +801,12 @@ package flm_model_pkg;
       int symbol_q;
       int walsh;
       int u;
+      flm_lane_model ln;
+      ln = lane[k];
 
       value_i = 0;
       value_q = 0;
-      record = lane[k].slots[slot];
+      record = ln.slots[slot];
       packet = record.packet;
       if (packet == null)
         return;
@@ -793,22 +882,29 @@ package flm_model_pkg;
     // ------------------------------------------------------------------------
 
     function int idle_slots(longint first_slot, longint last_slot);
+      flm_lane_model ln;
       int count;
       count = 0;
-      for (int k = 0; k < lanes; k++)
+      for (int k = 0; k < lanes; k++) begin
+        ln = lane[k];
         for (longint s = first_slot; s <= last_slot; s++)
-          if (lane[k].slot_transmitted(s) && lane[k].slots[s].packet == null)
-            count++;
+          if (ln.slot_transmitted(s))
+            if (ln.slots[s].packet == null)
+              count++;
+      end
       return count;
     endfunction
 
     function int transmitted_slots(longint first_slot, longint last_slot);
+      flm_lane_model ln;
       int count;
       count = 0;
-      for (int k = 0; k < lanes; k++)
+      for (int k = 0; k < lanes; k++) begin
+        ln = lane[k];
         for (longint s = first_slot; s <= last_slot; s++)
-          if (lane[k].slot_transmitted(s))
+          if (ln.slot_transmitted(s))
             count++;
+      end
       return count;
     endfunction
   endclass

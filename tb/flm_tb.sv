@@ -286,6 +286,12 @@ module flm_tb;
     core_tick();
   end
 
+  realtime reset_fall_time = -1.0;
+  bit      skip_outputs;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
   task automatic core_tick();
     bit taken;
     longint g;
@@ -294,6 +300,9 @@ module flm_tb;
     if (model == null)
       return;
 
+    // A reset that falls in the same time step as this edge has not yet
+    // cleared the outputs read here.
+    skip_outputs = !rst_n && reset_fall_time == $realtime;
     if (!rst_n) begin
       if (!core_in_reset || !reset_seen)
         core_reset_applied();
@@ -316,7 +325,7 @@ module flm_tb;
 
     // coded-bit beat of this cycle
     taken = stream_busy && cb_tready === 1'b1;
-    if (reset_seen && cb_tready !== 1'b0 && (core_in_reset || !aligned))
+    if (reset_seen && !skip_outputs && cb_tready !== 1'b0 && (core_in_reset || !aligned))
       fail($sformatf("cb_tready is %b while the core is in reset or unaligned", cb_tready));
     if (taken) begin
       stream_busy = 0;
@@ -343,7 +352,7 @@ module flm_tb;
 
     if (aligned)
       model.cycle(g);
-    if (reset_seen) begin
+    if (reset_seen && !skip_outputs) begin
       chip_monitor(g);
       credit_monitor(g);
     end

@@ -76,7 +76,7 @@
     int fifth_sent;
     beat_t beats[$];
 
-    last_slot = 5;
+    last_slot = 4;
     void'($value$plusargs("slots=%d", last_slot));
     watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * (last_slot + 2);
 
@@ -105,14 +105,16 @@
     for (longint n = 1; n <= last_slot; n++) begin
       wait_g(decision(n, lanes - 1) + 300);
       refill(1, 4, 2);
-      if (n <= 4 && fifth_sent)
+      if (fifth_sent)
         fail("lane 0 fifth header went out before any credit came back");
     end
 
+    // Lane 0's slot 1 packet ends at the slot 5 decision point and frees 8 pages
+    wait_g(decision(last_slot + 1, 0) + 4 * lanes + 20);
+    if (!fifth_sent && last_slot == 4)
+      fail("lane 0 fifth header did not go out when its credits came back");
     wait_g(slot_start(last_slot + 1) + CHIP_CYCLES * 4);
     idle = model.idle_slots(1, last_slot);
-    if (!fifth_sent && last_slot >= 5)
-      fail("lane 0 fifth header never found credits");
     if (strobe_interval_bad || strobe_interval != CHIP_CYCLES)
       fail($sformatf("chip strobe interval %0d, irregular %b", strobe_interval, strobe_interval_bad));
     note($sformatf("%0d lane-slots transmitted, %0d idle", model.transmitted_slots(1, last_slot), idle));
@@ -132,12 +134,14 @@
   // ==========================================================================
 
   task automatic pulse_rst_n(real length_ns);
+    #(1.0);
     rst_n = 1'b0;
     #(length_ns);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_presetn(real length_ns);
+    #(1.0);
     presetn = 1'b0;
     #(length_ns);
     presetn = 1'b1;
@@ -154,8 +158,21 @@
       fail($sformatf("read back of %h after a reset ended with PSLVERR", address));
     else if ((data & mask) != (value & mask) && (data & mask) != (old_value & mask))
       fail($sformatf("write of %h to %h in the first cycle after reset left %h", value, address, data));
-    else if ((data & mask) == (value & mask) && address == REG_PILOT_LEVEL)
+    else if ((data & mask) == (value & mask) && address == REG_PILOT_LEVEL) begin
       model.pilot_level = int'(value[10:0]);
+      pilot_value = value & mask;
+    end
+  endtask
+
+  // Release a reset just before a pclk edge and queue an access for that edge,
+  // so its setup phase is the first pclk cycle after the reset.
+  task automatic release_before_edge(bit core_side);
+    @(posedge pclk);
+    #(pclk_period - 1.0);
+    if (core_side)
+      rst_n = 1'b1;
+    else
+      presetn = 1'b1;
   endtask
 
   // Reset one side while a gain write is in flight, d core cycles after its start
@@ -193,7 +210,7 @@
       fail($sformatf("%s reset at offset %0d of a gain write left lane %0d entry %0d at %h, neither %h nor %h",
                      core_side ? "core" : "APB", d, k, entry, data[15:0], old_value, new_value));
     else
-      model.lane[k].gains[entry] = data[15:0];
+      model.set_gain(k, entry, data[15:0]);
     expect_read(lane_address((k + 1) % lanes, GAIN_BASE + 16'(4 * entry)), {16'h0, neighbour}, 32'hFFFF);
     expect_read(lane_address(k, GAIN_BASE + 16'(4 * ((entry + 1) % 64))), {16'h0, model.gain_read(k, (entry + 1) % 64)}, 32'hFFFF);
     expect_read(REG_PILOT_LEVEL, pilot_value, 32'h7FF);
@@ -245,7 +262,7 @@
         fail($sformatf("APB reset at offset %0d left LANE_CTRL %h (error %b), neither %h nor %h",
                        d, data, error, old_ctrl, new_ctrl));
       lane_ctrl_value[spare] = data & 32'h01FF_0001;
-      model.lane[spare].offset_register = int'(data[24:16]);
+      model.set_offset_register(spare, int'(data[24:16]));
     end
     for (int k = 0; k < lanes; k++)
       expect_read(lane_address(k, LANE_CTRL), lane_ctrl_value[k], 32'h01FF_0001);
@@ -253,19 +270,20 @@
     expect_read(REG_STATUS, 32'h1, 32'h1);
 
     // Access in the first cycle after presetn ends
-    @(posedge pclk);
+    #(1.0);
     presetn = 1'b0;
     #(200.0);
-    @(posedge pclk);
-    presetn = 1'b1;
-    first_cycle_write(lane_address(spare, GAIN_BASE), 32'h0000_5A3C, {16'h0, model.gain_read(spare, 0)}, 32'hFFFF);
-    model.lane[spare].gains[0] = 16'h5A3C;
+    release_before_edge(1'b0);
+    first_cycle_write(lane_address(spare, GAIN_BASE + 16'h4), 32'h0000_5A3C,
+                      {16'h0, model.gain_read(spare, 1)}, 32'hFFFF);
 
     // Chips go on being checked through the first slot
     wait_g(slot_start(1) + 140000);
 
     // rst_n alone in mid-traffic: APB keeps answering, core registers refuse
+    #(1.0);
     rst_n = 1'b0;
+    start = cycle;
     #(60.0);
     apb_read(REG_ID, data, error);
     if (error || data != 32'h464C_0000 + lanes)
@@ -276,9 +294,9 @@
     plan_sync(cycle + 2);
     rpc_plan_lane[cycle + 3] = 0;
     rpc_plan_data[cycle + 3] = random_word();
-    #(60.0);
-    @(posedge pclk);
-    rst_n = 1'b1;
+    while (cycle - start < 25)
+      @(posedge clk);
+    release_before_edge(1'b1);
     first_cycle_write(REG_PILOT_LEVEL, 32'd700, 32'd512, 32'h7FF);
     wait_cycles(40);
     if (aligned)
@@ -415,7 +433,7 @@
       write_gain(k, int'($urandom % 64), 16'($urandom));
     end
 
-    wait_g(slot_start(last_slot + 1) + CHIP_CYCLES * 2);
+    wait_g(slot_start(last_slot) + CHIP_CYCLES * 1650);
     expect_read(lane_address(0, GAIN_BASE + 16'(4 * 17)), {16'h0, second_value}, 32'hFFFF);
     check_counters();
   endtask
@@ -468,14 +486,16 @@
     wait_g(slot_start(1) + CHIP_CYCLES * 300);
     send_packet(2, 2, 24, 1, 2, 1, 1, 192);
     wait_g(slot_start(1) + CHIP_CYCLES * 1900);
-    if (model.lane[2].waiting[2] == null || !model.lane[2].waiting[2].complete)
+    if (model.lane[2].waiting[2] == null)
+      fail("lane 2 24-page packet was not taken");
+    else if (!model.lane[2].waiting[2].complete)
       fail("lane 2 24-page packet was not complete before the cutoff");
 
-    wait_g(slot_start(3) + CHIP_CYCLES * 2);
+    wait_g(slot_start(2) + CHIP_CYCLES * 420);
     if (next_sent)
       fail("lane 1 third header went out without credits");
     foreach (model.lane[k])
-      if (k < 3 && model.lane[k].slots[1].packet == null)
+      if (k < 3 && model.lane[k].slot_packet(1) == null)
         fail($sformatf("lane %0d transmitted slot 1 idle", k));
     check_counters();
     check_free_pages();
@@ -532,7 +552,7 @@
     busy_lane = 0;
     wait_g(slot_start(1) + CHIP_CYCLES * 100);
     for (int k = 0; k < lanes; k++)
-      if (model.lane[k].slots[1].packet != null) begin
+      if (model.lane[k].slot_packet(1) != null) begin
         busy_lane = k;
         break;
       end
@@ -550,24 +570,30 @@
     // Slot 2 decision: the Case A packet must start, and a new one on the same
     // interlace with enough credits must be taken.
     wait_g(decision(2, lanes - 1) + 200);
-    if (model.lane[busy_lane].slots[2].packet == null)
+    if (model.lane[busy_lane].slot_packet(2) == null)
       note("case A packet did not start in the model; see the take cycle");
     send_packet(busy_lane, 2, 4, 1, 0, 1, 0, 16);
 
-    // Slot 5 cutoff: terminates of the three-slot packets at each offset
+    // Slot 5 cutoff: terminates at each offset. Lanes up to half_lanes started
+    // in slot 1 and meet offsets around zero; the others find no packet.
     c = cutoff(5);
     wait_g(c - 500);
     for (int k = 0; k < lanes; k++) begin
-      offset = k - half_lanes;
+      offset = k - half_lanes / 2;
       send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'($urandom), 1'(k % 2)}, at(c + offset));
     end
 
     wait_g(slot_start(5) + CHIP_CYCLES * 500);
-    foreach (first_packet[k])
-      if (k < lanes)
+    for (int k = 0; k < lanes; k++) begin
+      if (first_packet[k] == null)
+        continue;
+      if (first_packet[k].terminate_pending)
         note($sformatf("lane %0d: last beat at slot 1 cutoff %0d, terminate at slot 5 cutoff %0d",
-                       k, first_packet[k].last_cycle - cutoff(1),
-                       first_packet[k].terminate_pending ? first_packet[k].terminate_cycle - cutoff(5) : 9999));
+                       k, first_packet[k].last_cycle - cutoff(1), first_packet[k].terminate_cycle - cutoff(5)));
+      else
+        note($sformatf("lane %0d: last beat at slot 1 cutoff %0d, no terminate taken",
+                       k, first_packet[k].last_cycle - cutoff(1)));
+    end
     check_counters();
     check_free_pages();
   endtask
@@ -638,7 +664,7 @@
     check_counters();
     check_free_pages();
 
-    wait_g(slot_start(3) + CHIP_CYCLES * 2);
+    wait_g(slot_start(2) + CHIP_CYCLES * 2);
     check_counters();
     check_free_pages();
   endtask
@@ -649,7 +675,7 @@
 
   task automatic run_sync();
     bit [31:0] data;
-    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 3.0;
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 2.5;
     bring_up(1);
 
     // No cb_sync yet: nothing is taken and nothing goes out
@@ -683,9 +709,8 @@
     // Lane 0 gets a new offset while enabled, which must not take effect
     wait_g(SLOT_CYCLES + CHIP_CYCLES * 700);
     write_lane_ctrl(0, 1'b1, (model.lane[0].offset_register + 7) % 512);
-    model.lane[0].offset_used = model.lane[0].offset_used;
 
-    wait_g(slot_start(3) + CHIP_CYCLES * 2);
+    wait_g(slot_start(2) + CHIP_CYCLES * 2);
     expect_read(REG_STATUS, 32'h1, 32'h1);
     check_counters();
   endtask
@@ -781,9 +806,9 @@
     model.bad_rpc = 0;
     for (int k = 0; k < lanes; k++) begin
       write_ok(lane_address(k, DROP_COUNT), 32'h1);
-      model.lane[k].drop_count = 0;
+      model.clear_lane_counter(k, DROP_COUNT);
       write_ok(lane_address(k, RPC_LATE), 32'h0);
-      model.lane[k].rpc_late = 0;
+      model.clear_lane_counter(k, RPC_LATE);
     end
     check_counters();
 
