@@ -4,7 +4,7 @@
 // ============================================================================
 
 module flm #(
-    parameter LANES = 12
+    parameter LANES = 8
 ) (
     // Core clock and reset
     input  wire                clk,
