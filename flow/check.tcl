@@ -36,17 +36,26 @@ proc fault {text} {
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
-set sdc_log [with_output_to_variable read_constraints]
+with_output_to_variable sdc_log { read_constraints }
 foreach line [split $sdc_log \n] {
     if {[regexp -nocase {warning.*(not found|no .*match|matches nothing)} $line]} {
         fault "constraint matches nothing: $line"
     }
 }
 
-estimate_parasitics -global_routing
-set unconstrained [with_output_to_variable check_setup -unconstrained_endpoints -verbose]
-if {[regexp {(\d+) unconstrained endpoint} $unconstrained -> count] && $count > 0} {
-    fault "$count unconstrained endpoints"
+# Input ports that drive nothing show as endpoints too; the structure check
+# of sign-off judges those as unread inputs.
+with_output_to_variable unconstrained { check_setup -unconstrained_endpoints -verbose }
+set endpoints {}
+foreach line [lrange [split $unconstrained \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning* $name]} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} continue
+    lappend endpoints $name
+}
+if {[llength $endpoints]} {
+    fault "[llength $endpoints] unconstrained endpoints: [lrange $endpoints 0 9]"
 }
 
 # ------------------------------------------------------------------------------
@@ -98,7 +107,7 @@ foreach net [$block getNets] {
 }
 if {$unrouted} { fault "$unrouted nets are unrouted" }
 
-set drc_log [with_output_to_variable detailed_route -check_only]
+with_output_to_variable drc_log { detailed_route -check_only }
 if {[regexp {Number of violations = (\d+)} $drc_log -> violations] && $violations > 0} {
     if {![pending routing]} { fault "$violations router DRC violations" }
 }
@@ -106,6 +115,13 @@ if {[regexp {Number of violations = (\d+)} $drc_log -> violations] && $violation
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_MAX)
+write_spef $build_dir/check.ss.spef
+extract_parasitics -ext_model_file $::env(RCX_MIN)
+write_spef $build_dir/check.ff.spef
+read_spef -corner ss $build_dir/check.ss.spef
+read_spef -corner ff $build_dir/check.ff.spef
+
 set setup [worst_slack -max]
 set hold  [worst_slack -min]
 puts [format "check: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]

@@ -12,6 +12,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Settings
 # ------------------------------------------------------------------------------
 set place_density 0.60
+set slew_margin   20
+set cap_margin    20
 
 # A tie cell beside some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -28,8 +30,9 @@ global_placement -density $place_density -incremental -timing_driven
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
+# Limits get a margin for what routing adds over the estimates.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement
 

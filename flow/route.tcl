@@ -21,6 +21,9 @@ set_global_routing_layer_adjustment met4 0.15
 
 set antenna_margin 30
 set hold_margin    0.05
+set setup_margin   0.02
+set slew_margin    20
+set cap_margin     20
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -78,7 +81,7 @@ close $usage
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route.congestion_repair.rpt
@@ -98,7 +101,12 @@ connect_supplies
 detailed_route -output_drc $report_dir/5_route.drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
-estimate_parasitics -global_routing
+# Repair on extracted wires. Extraction with the max rules times both
+# corners here; the final step extracts each corner with its own rules.
+repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_MAX)] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
+
 report_stage 5_route
 
 run_hook route
