@@ -55,7 +55,10 @@ module flm_pkt_store (
   localparam READ_TAKEA      = 3'd5;
   localparam READ_TAKEB      = 3'd6;
 
-  integer i;
+  // loop variables, one per always block
+  integer entry;
+  integer page;
+  integer il;
 
   // ==========================================================================
   // State
@@ -185,13 +188,13 @@ module flm_pkt_store (
   wire        header_accept = is_header && !header_bad && !header_full && !header_short;
   wire        header_drop   = is_header && !header_accept;
 
-  // A last beat beyond the page count is dropped like any other, so that
-  // packet never completes and keeps its pages until rst_n.
+  // A last beat beyond the page count is dropped but still completes its
+  // packet, so an overlong packet cannot block its interlace.
   wire [8:0]  beats       = wait_beats[w];
   wire        data_open   = wait_valid[w] && !wait_complete[w];
   wire        data_full   = beats == {wait_pages[w], 3'b000};
   wire        data_accept = is_data && data_open && !data_full;
-  wire        data_close  = data_accept && head_last;
+  wire        data_close  = is_data && data_open && head_last;
   wire        data_drop   = is_data && !data_accept;
 
   wire        term_match  = tx_active[w] && tx_tag[w] == head_data[0];
@@ -221,11 +224,11 @@ module flm_pkt_store (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (i = 0; i < 2; i = i + 1) begin
-        queue_kind[i]      <= 2'd0;
-        queue_interlace[i] <= 2'd0;
-        queue_last[i]      <= 1'b0;
-        queue_epoch[i]     <= 1'b0;
+      for (entry = 0; entry < 2; entry = entry + 1) begin
+        queue_kind[entry]      <= 2'd0;
+        queue_interlace[entry] <= 2'd0;
+        queue_last[entry]      <= 1'b0;
+        queue_epoch[entry]     <= 1'b0;
       end
       queue_in    <= 1'b0;
       queue_out   <= 1'b0;
@@ -337,8 +340,8 @@ module flm_pkt_store (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (i = 0; i < 32; i = i + 1) begin
-        next_page[i] <= i[4:0] + 5'd1;
+      for (page = 0; page < 32; page = page + 1) begin
+        next_page[page] <= page[4:0] + 5'd1;
       end
       free_head <= 5'd0;
       avail     <= 6'd32;
@@ -486,26 +489,26 @@ module flm_pkt_store (
   // flags
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (i = 0; i < 4; i = i + 1) begin
-        wait_valid[i]       <= 1'b0;
-        wait_complete[i]    <= 1'b0;
-        wait_epoch[i]       <= 1'b0;
-        wait_eligible[i]    <= 1'b0;
-        tx_active[i]        <= 1'b0;
-        tx_term_pending[i]  <= 1'b0;
-        tx_term_epoch[i]    <= 1'b0;
-        tx_term_eligible[i] <= 1'b0;
+      for (il = 0; il < 4; il = il + 1) begin
+        wait_valid[il]       <= 1'b0;
+        wait_complete[il]    <= 1'b0;
+        wait_epoch[il]       <= 1'b0;
+        wait_eligible[il]    <= 1'b0;
+        tx_active[il]        <= 1'b0;
+        tx_term_pending[il]  <= 1'b0;
+        tx_term_epoch[il]    <= 1'b0;
+        tx_term_eligible[il] <= 1'b0;
       end
     end else begin
 
       // mark what was taken at or before the cutoff
       if (decision_point) begin
-        for (i = 0; i < 4; i = i + 1) begin
-          if (wait_valid[i] && wait_complete[i] && wait_epoch[i] != lt_epoch) begin
-            wait_eligible[i] <= 1'b1;
+        for (il = 0; il < 4; il = il + 1) begin
+          if (wait_valid[il] && wait_complete[il] && wait_epoch[il] != lt_epoch) begin
+            wait_eligible[il] <= 1'b1;
           end
-          if (tx_term_pending[i] && tx_term_epoch[i] != lt_epoch) begin
-            tx_term_eligible[i] <= 1'b1;
+          if (tx_term_pending[il] && tx_term_epoch[il] != lt_epoch) begin
+            tx_term_eligible[il] <= 1'b1;
           end
         end
       end

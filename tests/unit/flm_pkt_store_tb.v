@@ -374,12 +374,13 @@ module flm_pkt_store_tb;
     wait_for_cycle(t + 1);
     data(3, 0, 7);
 
-    // an overlong packet loses its last beat and never starts
+    // an overlong packet loses its last beat, which still completes it
     header(5, 2, 1);
     for (d = 0; d < 8; d = d + 1) begin
       put(2'd2, 2'd0, 1'b0, bits_of[256 * 5 + d]);
     end
     put(2'd2, 2'd0, 1'b1, 64'd0);
+    done_at[5] = put_cycle;
     drops_due = drops_due + 1;
 
     // a lane switched off for one slot holds its packets
@@ -441,7 +442,8 @@ module flm_pkt_store_tb;
       header(base, 0, 1);
       header(base + 1, 1, 1);
       header(base + 3, 3, 1);
-      header(base + 2, 2, 0);
+      // packet 5 has left interlace 2, so only round 0's header is taken there
+      header(base + 2, 2, round == 0);
       for (d = 0; d < 31; d = d + 1) begin
         for (k = 0; k < 4; k = k + 1) begin
           if (k != 2 && d < beats_of[base + k]) begin
@@ -464,7 +466,8 @@ module flm_pkt_store_tb;
       $display("ERROR drops %0d, expected %0d", drops_seen, drops_due);
       errors = errors + 1;
     end
-    if (free_pages != 32 - pages_of[5]) begin
+    // packet 10 of round 0 waits on interlace 2 without data
+    if (free_pages != 32 - pages_of[10]) begin
       $display("ERROR free pages %0d", free_pages);
       errors = errors + 1;
     end
