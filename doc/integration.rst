@@ -169,8 +169,11 @@ full in the cited section of the Invermere-FLM Specification.
   for all the packet's pages. Returned pages arrive on cb_credit_* within
   4 x LANES + 16 cycles of being freed (section 6.2).
 * Interlaces. Each interlace of a lane holds one packet in transmission and
-  one waiting. A header that finds a waiting packet on its interlace is
-  dropped, and its pages return as credits (sections 6.3 and 6.4).
+  one waiting. The scheduler sends a header for an interlace only when no
+  packet waits there, that is from the decision point at which the previous
+  packet started or after it was dropped, and alternates the tag with each
+  header. A header that finds a waiting packet is dropped, and its pages
+  return as credits (sections 6.3 and 6.4).
 * Cutoff. A packet starts in slot n only if its last beat was taken at the
   port at or before the cycle in which the time base reads (n - 1, 2000, 0),
   and a terminate takes effect in slot n on the same condition. The
