@@ -36,8 +36,11 @@ global_route -congestion_report_file $report_dir/5_route.congestion.rpt -verbose
 # ------------------------------------------------------------------------------
 # Channel usage
 # ------------------------------------------------------------------------------
-# Each gap between neighbouring macros of a row is a channel. The nets that
-# cross its middle on a vertical layer are counted against its tracks.
+# Each gap between neighbouring macros of a row is a channel. A net with a
+# vertical guide across the channel's middle uses a track there; those with
+# every pin inside the channel are local, the others cross. Both are counted
+# against the channel's usable vertical tracks, met2 and met4 less their
+# global-route adjustment.
 set rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -45,33 +48,50 @@ foreach inst [$block getInsts] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
 }
 
-set vertical {met2 0.46 met4 0.92}
+proc inside {net x_low x_high y_low y_high} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {$x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} { return 0 }
+    }
+    return 1
+}
+
+set vertical {met2 {0.46 0.30} met4 {0.92 0.15}}
 set usage [open $report_dir/5_route.channels.rpt w]
-puts $usage [format "%-8s %-9s %9s %9s %9s %7s" row channel x_low x_high crossings usage]
-foreach row_y [lsort -integer [dict keys $rows]] {
+puts $usage [format "%-6s %-8s %9s %9s %10s %6s %8s %9s %7s" row channel x_low x_high crossings local usable crossing% total%]
+set row_tops [lsort -integer [dict keys $rows]]
+foreach row_y $row_tops {
     set boxes [lsort -integer -index 0 [dict get $rows $row_y]]
-    set row_name [expr {$row_y == [lindex [lsort -integer [dict keys $rows]] end] ? "north" : "south"}]
+    set row_name [expr {$row_y == [lindex $row_tops end] ? "north" : "south"}]
     for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
         lassign [lindex $boxes $index] -- x_low y_low y_high
         set x_high [lindex [lindex $boxes [expr {$index + 1}]] 0]
         set y_mid [expr {($y_low + $y_high) / 2}]
-        set tracks 0
-        dict for {layer pitch} $vertical {
-            set tracks [expr {$tracks + int(($x_high - $x_low) / ($pitch * $dbu))}]
+        set usable 0
+        dict for {layer rule} $vertical {
+            lassign $rule pitch adjustment
+            set usable [expr {$usable + int(($x_high - $x_low) / ($pitch * $dbu) * (1 - $adjustment))}]
         }
         set crossings 0
+        set local 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} continue
+            set crosses 0
             foreach guide [$net getGuides] {
                 set box [$guide getBox]
                 if {[[$guide getLayer] getName] ni [dict keys $vertical]} continue
                 if {[$box yMin] <= $y_mid && [$box yMax] >= $y_mid && [$box xMax] > $x_low && [$box xMin] < $x_high} {
-                    incr crossings
+                    set crosses 1
+                    break
                 }
             }
+            if {!$crosses} continue
+            if {[inside $net $x_low $x_high $y_low $y_high]} { incr local } else { incr crossings }
         }
-        puts $usage [format "%-8s %-9d %9.1f %9.1f %9d %6.1f%%" $row_name $index \
-            [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] $crossings [expr {100.0 * $crossings / $tracks}]]
+        puts $usage [format "%-6s %-8d %9.1f %9.1f %10d %6d %8d %8.1f%% %6.1f%%" $row_name $index \
+            [expr {$x_low / double($dbu)}] [expr {$x_high / double($dbu)}] $crossings $local $usable \
+            [expr {100.0 * $crossings / $usable}] [expr {100.0 * ($crossings + $local) / $usable}]]
     }
 }
 close $usage
