@@ -348,13 +348,13 @@ package flm_model_pkg;
       new_enable = value[0];
       check_decision_free(k, g_start, g_end, "LANE_CTRL write");
       ln.offset_register = int'(value[24:16]);
-      if (new_enable && !ln.enable && aligned) begin
+      // A lane switched off keeps its lock, and its offset, until its next
+      // decision point. Switched on again before that, it never relocks.
+      if (new_enable && !ln.enable && aligned && !ln.locking) begin
         ln.locking = 1;
         ln.lock_start = g_end;
         ln.offset_used = ln.offset_register;
       end
-      if (!new_enable)
-        ln.locking = 0;
       ln.enable = new_enable;
     endfunction
 
@@ -519,9 +519,15 @@ package flm_model_pkg;
         end
 
         KIND_DATA: begin
+          // A dropped last beat still completes its packet
           packet = ln.waiting[interlace];
           if (!writable(packet)) begin
             drop(k);
+            if (last && packet != null)
+              if (!packet.complete) begin
+                packet.complete = 1;
+                packet.last_cycle = g;
+              end
             return;
           end
           packet.beats.push_back(data);
@@ -685,6 +691,8 @@ package flm_model_pkg;
       interlace = int'(slot % 4);
 
       go = ln.enable && ln.locking;
+      if (!ln.enable)
+        ln.locking = 0;
       if (go && g < ln.lock_start + LOCK_CYCLES) begin
         note_ambiguous($sformatf("lane %0d may not have locked by slot %0d", k, slot));
         go = 0;

@@ -138,26 +138,25 @@ module flm_tb;
   } beat_t;
 
   string   test_name;
-  int      lanes;
+  int      lanes = 0;
   flm_model model;
-  int      errors;
+  int      errors = 0;
   longint  cycle = -1;
-  bit      reset_seen;
-  bit      core_in_reset;
+  bit      reset_seen = 0;
+  bit      core_in_reset = 1;
   int      core_reset_cycles;
 
   // time base as the bench sees it
-  bit      aligned;
-  longint  gbase;
-  longint  align_pending;
+  bit      aligned = 0;
+  longint  gbase = 0;
+  longint  align_pending = NO_CYCLE;
 
   // stream driver
   beat_t   stream_queue[$];
-  bit      stream_busy;
+  bit      stream_busy = 0;
   beat_t   stream_beat;
   int      credits[MAX_LANES];
   longint  beats_taken;
-  longint  last_take[MAX_LANES][4];
 
   // RPC and sync plans, keyed by bench cycle
   int         rpc_plan_lane[longint];
@@ -174,15 +173,15 @@ module flm_tb;
 
   // pass-through
   bit [159:0] samp_history[3];
-  int         samp_driven;
+  int         samp_driven = 0;
 
   // register expectations
   bit [31:0] lane_ctrl_value[MAX_LANES];
   bit [31:0] pilot_value;
 
   // APB
-  bit      apb_busy;
-  bit      apb_aborted;
+  bit      apb_busy = 0;
+  bit      apb_aborted = 0;
   longint  apb_start_cycle;
   longint  apb_end_cycle;
   int      apb_wait_states;
@@ -330,8 +329,6 @@ module flm_tb;
     if (taken) begin
       stream_busy = 0;
       beats_taken++;
-      if (stream_beat.lane < MAX_LANES)
-        last_take[stream_beat.lane][stream_beat.interlace] = g;
       model.beat(g, int'(stream_beat.lane), int'(stream_beat.interlace), int'(stream_beat.kind),
                  stream_beat.last, stream_beat.data);
     end
@@ -498,8 +495,8 @@ module flm_tb;
   typedef enum {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;
 
   apb_state_t apb_state = APB_IDLE;
-  bit         apb_request;
-  bit         apb_done;
+  bit         apb_request = 0;
+  bit         apb_done = 0;
   bit         apb_request_write;
   bit [15:0]  apb_request_address;
   bit [31:0]  apb_request_data;

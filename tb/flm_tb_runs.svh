@@ -28,11 +28,17 @@
     return 1 + int'($urandom % limit);
   endfunction
 
-  // One packet with random modulation, slots, preamble and length
+  // One packet with random modulation, slots, preamble and length. The
+  // scheduler alternates the tag of each interlace.
+  int next_tag[MAX_LANES][4];
+
   task automatic send_random_packet(int k, int interlace, int page_limit, int slot_limit, longint not_before = 0);
     int pages;
+    int tag;
     pages = random_pages(page_limit);
-    send_packet(k, interlace, pages, int'($urandom % 2), int'($urandom % 3), 1 + int'($urandom % slot_limit),
+    tag = next_tag[k][interlace];
+    next_tag[k][interlace] = 1 - tag;
+    send_packet(k, interlace, pages, tag, int'($urandom % 3), 1 + int'($urandom % slot_limit),
                 int'($urandom % 4), 1 + int'($urandom % (8 * pages)), not_before);
   endtask
 
@@ -571,7 +577,10 @@
     // interlace with enough credits must be taken.
     wait_g(decision(2, lanes - 1) + 200);
     if (model.lane[busy_lane].slot_packet(2) == null)
-      note("case A packet did not start in the model; see the take cycle");
+      fail($sformatf("case A packet on lane %0d was not taken before the slot 2 cutoff", busy_lane));
+    else
+      note($sformatf("case A: lane %0d last beat at slot 2 cutoff %0d", busy_lane,
+                     model.lane[busy_lane].slot_packet(2).last_cycle - cutoff(2)));
     send_packet(busy_lane, 2, 4, 1, 0, 1, 0, 16);
 
     // Slot 5 cutoff: terminates at each offset. Lanes up to half_lanes started
@@ -688,7 +697,9 @@
     if (strobe_count != 0)
       fail("chip strobe before alignment");
 
-    // Lane 1 is switched off and on with a new offset before slot 1
+    // Lane 1 is switched off and on again with a new offset before its next
+    // decision point, so it keeps its lock and its old offset. Lane 2 stays
+    // off through the slot 1 decision point and relocks with a new offset.
     align_now();
     plan_burst_words(0, 11, 30);
     for (int k = 1; k < lanes; k++)
@@ -697,8 +708,15 @@
     send_random_packet(0, 2, 4, 1);
     wait_g(20000);
     write_lane_ctrl(1, 1'b0, model.lane[1].offset_register);
+    write_lane_ctrl(2, 1'b0, model.lane[2].offset_register);
     wait_g(40000);
     write_lane_ctrl(1, 1'b1, int'($urandom % 512));
+    fork
+      begin
+        wait_g(slot_start(1) + 1000);
+        write_lane_ctrl(2, 1'b1, int'($urandom % 512));
+      end
+    join_none
 
     // Pulses away from the PN period boundary, on slot and interlace edges too
     plan_sync(at(SLOT_CYCLES - 2));
@@ -710,7 +728,9 @@
     wait_g(SLOT_CYCLES + CHIP_CYCLES * 700);
     write_lane_ctrl(0, 1'b1, (model.lane[0].offset_register + 7) % 512);
 
-    wait_g(slot_start(2) + CHIP_CYCLES * 2);
+    wait_g(slot_start(2) + CHIP_CYCLES * 200);
+    if (model.lane[2].slot_transmitted(1) || !model.lane[2].slot_transmitted(2))
+      fail("lane 2 did not sit out slot 1 and come back in slot 2");
     expect_read(REG_STATUS, 32'h1, 32'h1);
     check_counters();
   endtask
