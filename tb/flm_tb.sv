@@ -18,8 +18,8 @@ module flm_tb;
 
   logic clk     = 1'b0;
   logic pclk    = 1'b0;
-  logic rst_n   = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n   = 1'b1;
+  logic presetn = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -299,9 +299,10 @@ module flm_tb;
     if (model == null)
       return;
 
-    // A reset that falls in the same time step as this edge has not yet
-    // cleared the outputs read here.
-    skip_outputs = !rst_n && reset_fall_time == $realtime;
+    // Outputs are judged only from the edge after one at which the core
+    // reset was already low, and a reset that falls in the same time step
+    // as this edge has not yet cleared the outputs read here.
+    skip_outputs = !reset_seen || (!rst_n && reset_fall_time == $realtime);
     if (!rst_n) begin
       if (!core_in_reset || !reset_seen)
         core_reset_applied();
@@ -324,7 +325,7 @@ module flm_tb;
 
     // coded-bit beat of this cycle
     taken = stream_busy && cb_tready === 1'b1;
-    if (reset_seen && !skip_outputs && cb_tready !== 1'b0 && (core_in_reset || !aligned))
+    if (!skip_outputs && cb_tready !== 1'b0 && (core_in_reset || !aligned))
       fail($sformatf("cb_tready is %b while the core is in reset or unaligned", cb_tready));
     if (taken) begin
       stream_busy = 0;
@@ -349,7 +350,7 @@ module flm_tb;
 
     if (aligned)
       model.cycle(g);
-    if (reset_seen && !skip_outputs) begin
+    if (!skip_outputs) begin
       chip_monitor(g);
       credit_monitor(g);
     end

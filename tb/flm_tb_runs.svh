@@ -391,7 +391,8 @@
       void'(plan_rpc(model.lane[0].opening(5) + 300 + n, lanes + (n % (16 - lanes)), random_word(), 1));
 
     // Gain writes: one per lane and burst, at chip positions that cover 0 to 63.
-    // Lane 0 keeps bursts 4 to 6 for the pending read-back case.
+    // Lane 0 keeps bursts 4 to 6 for the pending read-back case and makes up
+    // the positions it missed in later bursts.
     foreach (covered[c])
       covered[c] = 0;
     for (longint b = 4; b <= last_burst; b++)
@@ -399,6 +400,8 @@
         if (k == 0 && b <= 6)
           continue;
         position = int'((8 * (b - 4) + k) % 64);
+        if (k == 0)
+          position = int'((8 * (b - 7)) % 64);
         write_lane.push_back(k);
         write_burst.push_back(b);
         write_chip.push_back(position);
@@ -683,13 +686,13 @@
   // ==========================================================================
 
   task automatic run_sync();
-    bit [31:0] data;
     watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 2.5;
     bring_up(1);
 
     // No cb_sync yet: nothing is taken and nothing goes out
     send_random_packet(0, 1, 4, 1);
-    void'(plan_rpc(-gbase + cycle + 50, 0, random_word(), 1));
+    rpc_plan_lane[cycle + 50] = 0;
+    rpc_plan_data[cycle + 50] = random_word();
     wait_cycles(3000);
     if (beats_taken != 0)
       fail("a beat was taken before alignment");
@@ -720,7 +723,7 @@
 
     // Pulses away from the PN period boundary, on slot and interlace edges too
     plan_sync(at(SLOT_CYCLES - 2));
-    plan_sync(at(4 * SLOT_CYCLES - 2 - 3 * SLOT_CYCLES + 5));
+    plan_sync(at(SLOT_CYCLES + 3));
     plan_sync(at(SLOT_CYCLES + 12345));
     plan_sync(at(SLOT_CYCLES + CHIP_CYCLES * 2047 + 82));
 
