@@ -26,19 +26,19 @@ DR-1   Sum stage B held five 3:2 levels and the 4:2    high      The fold moves 
        0.3 + 1.05 x (0.78 + 7 x 1.2) + 0.54 + 0.1 =              budgeted at about 7.7 ns of logic and wire   cycles later), placed setup report
        10.6 ns against 9.688 ns. Stage A left out                (section 16.3).                              of the RPC stages
        0.8 ns of sign logic.
-DR-2   Two 24-page packets on two interlaces, written  high      The header carries the page count, the       message model (page ownership and
-       beat by beat side by side, hold 16 pages each             scheduler sends it only with credits for     deadlock), run ``store`` (two
-       and fill the store. Neither gets its last                 every page, and the store reserves the       interleaved 16-page packets, a
+DR-2   Two 24-page packets on two interlaces, written  high      The header carries the page count, the       message and pipeline models (page
+       beat by beat side by side, hold 16 pages each             scheduler sends it only with credits for     ownership, deadlock), run ``store``
+       and fill the store. Neither gets its last                 every page, and the store reserves the       (two interleaved 16-page packets, a
        beat, so neither starts and no page is ever               pages when it takes the header (section      24-page and an 8-page packet with a
        freed.                                                    6.2).                                        third header held back)
 DR-3   With one word of read look-ahead and writes     medium    Reads take priority over writes, and the     run ``store`` (16-QAM on a lane
        first, a 24-page write burst of 384 cycles                store prepares each Walsh period's           while its 24-page packet is written
-       delays the second word of a 16-QAM Walsh                  descriptor a whole period ahead (section     at full rate, every chip checked)
-       period by up to 4.6 chips, and stale chips go             12.6).
-       out.
+       delays the second word of a 16-QAM Walsh                  descriptor a whole period ahead (section     at full rate, every chip checked),
+       period by up to 4.6 chips, and stale chips go             12.6).                                       pipeline model (descriptor ready at
+       out.                                                                                                   every take)
 DR-4   A slot's first chips are built about            medium    A cutoff and a decision point before each    run ``cutoff`` (last beats and
        100 cycles ahead. A last beat 20 cycles before            slot, a packet tag in header and terminate,  terminates in each cycle around the
-       the slot cannot take effect in it, and a                  and stale terminates dropped and counted     cutoff), message model
+       the slot cannot take effect in it, and a                  and stale terminates dropped and counted     cutoff), message model (order)
        terminate that names only lane and interlace              (sections 5, 6.3 and 6.4).
        can end the next packet after one slot.
 DR-5   A beat for a lane at or above LANES, or a       medium    Such beats are taken, dropped and counted,   run ``errors`` (bad lanes, an extra
@@ -56,15 +56,18 @@ DR-7   A pulse per slot does not say which slot of     medium    cb_sync marks t
        the 16-slot PN period it marks, so PN offsets             time base once after rst_n, and pulses off   pulse, pulses off the boundary, PN
        can be wrong by multiples of 2,048 chips and              the boundary are counted and ignored         phase and interlace checked)
        interlaces misnumbered.                                   (section 3).
-DR-8   With 40 um channels the north macro row had     medium    The APB slave stays in the north strip, the  global route of the floorplan
-       about 352 usable vertical tracks against 360              scan pins move to the spine's ends, and the  (channel usage)
-       to 430 crossings.                                         channels are sized so that about 420
+DR-8   With 40 um channels the north macro row had     medium    The APB slave stays in the north strip, the  channel usage report of the global
+       about 352 usable vertical tracks against 360              scan pins move to the spine's ends, lane     route
+       to 430 crossings.                                         logic is kept in the spine, and the
+                                                                 channels are sized so that about 400
                                                                  crossings stay under 70% of the usable
-                                                                 tracks of every channel (section 13.4).
-DR-9   Counted from Liberty, a lane came to 0.090 to   medium    8-bit gains, gain tables of clock-gated      area report of the first synthesis
-       0.093 mm2 against a ceiling of 0.091 mm2 for a            flip-flops without reset, and a sizing rule  and the recorded LANES decision
-       10-lane die under 7 mm2.                                  whose next step is 8 lanes, since 9 have no
-                                                                 two-row arrangement (section 16.1).
+                                                                 tracks of every channel (sections 13.2 and
+                                                                 13.4).
+DR-9   Counted from Liberty, a lane came to 0.090 to   medium    8-bit gains, gain tables of clock-gated      run record R01 Trial Synthesis and
+       0.093 mm2 against a ceiling of 0.091 mm2 for a            flip-flops without reset, and a sizing rule  the Lane Count, floorplan check in
+       10-lane die under 7 mm2.                                  that falls back to 8 lanes, which the first  CI (die under 7 mm2, 55%
+                                                                 synthesis chose at 0.125 mm2 a lane          utilization)
+                                                                 (section 16.1).
 DR-10  Four 1,024-bit packets at code rate 1/5 need    medium    None. The 512 x 32 SRAM is required. The     run ``workload`` (four 8-page
        40 pages, and the store has 32, so it cannot              capacity is stated (section 6.2), credits    packets on one lane with no idle
        hold one standard packet per interlace.                   enforce it, and the sustained workload       slot, a fifth header held back until
@@ -76,7 +79,7 @@ DR-12  Revision B's 50% and 55% of 9.688 ns are        low       4.85 ns and 5.3
        4.844 ns and 5.328 ns, not 4.8 ns and 5.3 ns.             (sections 11 and 17).                        sign-off configuration
 DR-13  The RPC fan-out reaches about 2.7 mm and a      low       Both wires are budgeted at their length,     placed setup report of the RPC
        chip output up to 3.4 mm, more than their                 chip pins lie below their lanes, and the     stages (stage 0 to 1 and 4 to 5)
-       stages allowed for.                                       RPC bus keeps to the middle channels
+       stages allowed for.                                       RPC bus keeps to the middle channel
                                                                  (sections 13.5 and 16.3).
 DR-14  A tree from the north edge over this die was    low       A trunk from the middle of the north edge    insertion and skew script on the
        estimated at 4.2 to 4.4 ns of insertion delay             to the core centre, one level of clock       routed layout at both corners
@@ -89,10 +92,10 @@ DR-15  With presetn asserted while the core samples a  medium    The held addres
 DR-16  Interlace 0 is idle. The last beat of one-slot  high      The cutoff is defined by acceptance at the   run ``cutoff`` (a last beat three
        packet A is taken a few cycles before slot n's            port in a published cycle, and the decision  cycles before the cutoff while reads
        decision point, but its SRAM write waits                  point comes after the longest write drain    run, then a new packet on the same
-       behind a read and lands later, so A starts in             (sections 6.3 and 12.6).                     interlace), message model (a start
-       slot n + 4 and no port shows it. The                                                                   agrees with the last beat and the
-       scheduler, counting A as sent in slot n, sends                                                         cutoff)
-       packet B for interlace 0 in that slot. B's
+       behind a read and lands later, so A starts in             (sections 6.3 and 12.6).                     interlace), message and pipeline
+       slot n + 4 and no port shows it. The                                                                   models (a packet starts exactly when
+       scheduler, counting A as sent in slot n, sends                                                         its last beat was taken by the
+       packet B for interlace 0 in that slot. B's                                                             cutoff)
        header finds A still waiting and is dropped,
        and its pages come back as credits that look
        like A's.
@@ -109,11 +112,18 @@ DR-17  Software writes RPC gain 0x60 to entry 5        medium    A read of an en
 2 Coverage
 ==========
 
-Runs of the top-level testbench are named as selected by +test=NAME. The runs
-``workload``, ``resets``, ``mac``, ``store``, ``cutoff``, ``errors`` and
-``sync`` exist, and the message model of the page and credit protocol exists,
-so DR-2 to DR-7, DR-10 and DR-15 to DR-17 are covered, and DR-1 in function.
-The layout reports and scripts named for DR-1, DR-8, DR-11, DR-13 and DR-14,
-the first synthesis for DR-9 and revision B's configuration for DR-12 do not
-exist yet, so these findings are not yet covered. None of the runs in the
-table has yet passed on the complete RTL.
+Runs of the top-level testbench are named as selected by +test=NAME. The
+message and pipeline models are the Murphi models of the page and credit
+protocol. The findings are covered as follows.
+
+* Covered by testbench runs and the models: DR-2 to DR-7, DR-10 and DR-15 to
+  DR-17, and DR-1 in function.
+* Covered by the flow and its records: DR-1 and DR-13 by the placed setup
+  report, DR-8 by the channel usage report of the global route, DR-9 by run
+  record R01, and DR-11 by the floorplan check in CI.
+* Not yet covered: DR-12, because revision B's constraints and sign-off
+  configuration do not exist yet, and DR-14, because no script yet measures
+  insertion delay and skew on the routed layout.
+
+No testbench run, model run or layout report in the table is yet recorded as
+passing in the run records.
