@@ -22,10 +22,10 @@ each are as follows.
 ID     Failing case                                    Severity  Fix, or reason for none                      Covered by
 =====  ==============================================  ========  ===========================================  ====================================
 DR-1   Sum stage B held five 3:2 levels and the 4:2    high      The fold moves to stage 4, ahead of the      run ``mac`` (a word at the deadline
-       PN fold, seven full-adder levels in series:               carry-propagate add, and every stage is      reaches the output register five
-       0.3 + 1.05 x (0.78 + 7 x 1.2) + 0.54 + 0.1 =              budgeted at about 7.7 ns of logic and wire   cycles later), placed setup report
-       10.6 ns against 9.688 ns. Stage A left out                (section 16.3).                              of the RPC stages
-       0.8 ns of sign logic.
+       PN fold, seven full-adder levels in series,               carry-propagate add, and every stage is      reaches the output register five
+       which take 0.3 + 1.05 x (0.78 + 7 x 1.2) +                budgeted at about 7.7 ns of logic and wire   cycles later), placed setup report
+       0.54 + 0.1 = 10.6 ns against 9.688 ns. Stage A            (section 16.3).                              of the RPC stages
+       left out 0.8 ns of sign logic.
 DR-2   Two 24-page packets on two interlaces, written  high      The header carries the page count, the       message and pipeline models (page
        beat by beat side by side, hold 16 pages each             scheduler sends it only with credits for     ownership, deadlock), run ``store``
        and fill the store. Neither gets its last                 every page, and the store reserves the       (two interleaved 16-page packets, a
