@@ -468,7 +468,7 @@ macros and all other pins stay as they are. The script does the following:
 * reports the share of instances added, removed, moved or resized
 
 The clock tree is frozen, and the second pass-through stage stays where it
-is, since it already stands above the west end of the window. The new path
+is, since it already stands just west of the window. The new path
 from that stage to its pins is at most about 0.63 mm, against 1.16 mm to the
 old pins. Instances are counted over the standard cells and macros of the
 signed-off netlist, and physical-only cells (taps, fill, decap) are counted
