@@ -20,7 +20,7 @@
   "model": "model/flm_model.sv",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/flm_func.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/flm_func.sdc"]},
   "goal": {"figure": "bench_chip_interval_cycles", "claimed": 84},
   "lineage": {"kind": "own", "documents": []}
 }

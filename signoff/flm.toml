@@ -19,6 +19,10 @@ gds   = "build/flow/6_final.gds"
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/macro/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib  = { slow = "build/macro/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/macro/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/macro/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+# A cycle model of the macro, since the kit's model delays every cycle and
+# halves the bench's speed. Read data appears at the falling edge, in time for
+# the register on the next rising edge, as in the macro.
+model = ["model/sram/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
