@@ -52,18 +52,22 @@ registers are descriptors, the page table and the write buffer.
 2 Lane count
 ============
 
-The sizing rule takes the largest lane count whose 2:1 outline at 55% starting
-utilization stays under 7 mm2. Shared units are about 0.05 mm2.
+The sizing rule of the specification (section 16.1) takes the largest lane
+count of 12 or more whose 2:1 outline at 55% starting utilization stays under
+7 mm2, or 8 if none does, since below 12 lanes the site's 24 sector-carriers
+take three blocks of eight. Shared units are about 0.05 mm2.
 
 ======  ==============  ==============  ==============  =========
 LANES   Cells, mm2      Macros, mm2     Core at 55%     Fits
 ======  ==============  ==============  ==============  =========
 12      1.56            3.41            9.04 mm2        no
 10      1.30            2.85            7.55 mm2        no
-9       no two-row arrangement
+9       1.18            2.56            6.79 mm2        yes, unused
 8       1.05            2.28            6.05 mm2        yes
 ======  ==============  ==============  ==============  =========
 
-LANES is therefore 8, with rows of four SRAMs. The planned size becomes about
+Nine lanes fit, with five macros in the south row and 60 um channels, but
+the ninth lane of each of the three blocks would stay unused. LANES is
+therefore 8, with rows of four SRAMs. The planned size becomes about
 85,000 cells at 8 lanes in place of 81,000 at 12. Neither function was cut nor
 logic added to reach this.

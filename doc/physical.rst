@@ -1,482 +1,0 @@
-.. ============================================================================
-.. physical.rst
-.. Invermere-FLM floorplan, clocks, power and budgets
-.. ============================================================================
-
-==========================================
-Invermere-FLM Specification, Physical Part
-==========================================
-
-13 Floorplan
-============
-
-The block is one flat level on a 2:1 outline. Two rows of SRAM macros run
-across its width, and the lane logic lies in a spine between them. The ports
-of the scheduler, the RPC source and APB3 enter on the north edge, and the
-chip output leaves on the south edge. Signals use met1 to met4, and the
-supplies use met4 and met5. The SRAM's obstructions cover met1 to met4 over
-nearly its whole area, so every signal between the north strip, the spine
-and the south strip passes through a channel between two macros. The figures
-below are for LANES = 8, which the first synthesis set (section 16.1).
-
-13.1 Outline
-------------
-
-The core is sized for 55% starting utilization,
-
-    U = (synthesized cell area + macro area) / core area = 0.55,
-
-with a width of twice its height. The cell area is that of the synthesized
-netlist before scan insertion and buffering. The first synthesis gave
-0.125 mm2 per lane and about 0.050 mm2 for the shared units (run record R01
-Trial Synthesis and the Lane Count). Each SRAM is 683.10 x 416.54 um
-(0.2845 mm2). The floorplan recomputes the outline from each synthesized
-netlist until RTL freeze, when the outline is frozen.
-
-The core edges are rounded to the placement site of 0.46 x 2.72 um. The core
-lies 5.52 um (12 sites) inside the west and east die edges and 5.44 um
-(2 rows) inside the north and south die edges, which leaves room for the pins.
-
-At LANES = 8 the core needs (1.050 + 8 x 0.2845) / 0.55 = 6.048 mm2, and its
-height is sqrt(6.048 / 2) = 1.739 mm. Rounded to 639 rows and 7,557 sites the
-core is 3,476.22 x 1,738.08 um, and the die is 3,487.26 x 1,748.96 um, or
-6.099 mm2 against the limit of 7 mm2. The same arithmetic at LANES = 10 gives
-a die of 7.607 mm2. The outline at both sizes is given below.
-
-=========================  ===================  ===================
-Quantity                   LANES = 8            LANES = 10
-=========================  ===================  ===================
-Cells, first synthesis     1.050 mm2            1.300 mm2
-Macro area                 2.276 mm2            2.845 mm2
-Core area needed at 55%    6.048 mm2            7.537 mm2
-Core, width x height       3,476.22 x 1,738.08  3,884.24 x 1,942.08
-                           um                   um
-Rows, sites                639, 7,557           714, 8,444
-Utilization as rounded     55.05%               54.95%
-Die, width x height        3,487.26 x 1,748.96  3,895.28 x 1,952.96
-                           um                   um
-Die area                   6.099 mm2            7.607 mm2, over the
-                                                limit
-=========================  ===================  ===================
-
-13.2 Regions
-------------
-
-The core is divided into five regions, stacked from north to south. The
-spine takes the height that remains, 1,738.08 - 150 - 2 x 416.54 - 240 =
-515.00 um. Heights and vertical extents in core coordinates are as follows.
-
-===============  =========  ====================  ==========================================
-Region           Height     Extent                Contents
-===============  =========  ====================  ==========================================
-North strip      150.00 um  1,588.08 to 1,738.08  north pins, flm_ingress, flm_rpc_port,
-                                                  flm_apb, reset synchronizers, clock entry
-North macro row  416.54 um  1,171.54 to 1,588.08  SRAMs of the even lanes
-Spine            515.00 um  656.54 to 1,171.54    lane logic, flm_timebase, scan pins at the
-                                                  west and east ends
-South macro row  416.54 um  240.00 to 656.54      SRAMs of the odd lanes
-South strip      240.00 um  0 to 240.00           flm_outstage, both flm_samp_stage, samp
-                                                  pins, chip pins
-===============  =========  ====================  ==========================================
-
-The macro rows are snapped to a 6.9 um grid that the router reaches cleanly,
-which moves a region edge by less than 7 um. The lane logic of the first
-synthesis fills about 56% of the spine, or 43% of the spine and the open
-parts of the channels together. The strips hold only the units listed for
-them. Lane logic is kept out of the strips by placement regions, because
-every lane cell placed in a strip adds its nets to the crossings of section
-13.4.
-
-13.3 Macros
------------
-
-The macros stand in columns, numbered 0 to LANES/2 - 1 from west to east.
-Column c holds the SRAM of lane 2c in the north row and that of lane 2c + 1
-in the south row. A lane's store, mapper, MAC combiner and chip multiplexer
-are placed in the spine at its SRAM's pins, in the north half of the spine
-for the north row and in the south half for the south row. Column c starts at
-x = g + c x (683.10 + w) from the core's west edge, where g = 16.10 um is the
-end gap and w = 237.21 um the channel width of section 13.4.
-
-In orientation R0 the SRAM's port 0 pins lie on its south long edge and on
-its west short edge (addr0[8:2], csb0, web0, clk0). The port 1 pins lie on
-the north and east edges, except addr1[8:7] on the south edge, and only
-csb1, clk1 and addr1 are tied. The north row uses R0 and MY, so its long-edge
-pins face the spine. The south row uses MX and R180, which face them north.
-Macros are paired so that every port 0 short edge opens on a channel and
-never on the core edge. The orientations are as follows.
-
-======  =====  =========  =========  ==============================
-Column  Lanes  North row  South row  Port 0 short-edge pins open on
-======  =====  =========  =========  ==============================
-0       0, 1   MY         R180       channel 1
-1       2, 3   R0         MX         channel 1
-2       4, 5   MY         R180       channel 3
-3       6, 7   R0         MX         channel 3
-======  =====  =========  =========  ==============================
-
-The end gaps at the west and east ends of each row face the port 1 short
-edges of the end macros. They must be at least 15 um wide, for the tie cells
-of port 1 and for tap cells, and are set to 16.10 um (35 sites). Every macro
-has a placement halo of 1.38 um (three sites).
-
-13.4 Channels
--------------
-
-Channel j lies between columns j - 1 and j. Its width is
-
-    w = (core width - columns x 683.10 - 2 x g) / (columns - 1),
-
-which gives (3,476.22 - 2,732.40 - 32.20) / 3 = 237.21 um.
-
-Signals cross a macro row on met2 (0.46 um pitch) and met4 (0.92 um pitch).
-One track of each layer is lost at each macro edge. The met4 supply straps of
-section 15 fall in a channel up to ten times and cover three met4 tracks
-each. The vertical capacity of one channel is as follows.
-
-=================================  ======
-Tracks per channel                 Tracks
-=================================  ======
-met2, width / 0.46 um              515
-met4, width / 0.92 um              257
-Usable met2                        513
-Usable met4, less supply straps    225
-Usable in all                      738
-70% of usable                      516
-=================================  ======
-
-The north row carries every signal between the north strip and the spine.
-Counted from the internal interfaces of section 12, the crossings are as
-follows.
-
-=============  ===============================================  ========  =========
-Group          Signals                                          Toward    Crossings
-=============  ===============================================  ========  =========
-RPC bus        rpc_q_valid, rpc_q_lane, rpc_q_data              spine     133
-Beat bus       beat_valid to beat_epoch                         spine     75
-Configuration  cfg_valid, cfg_write, cfg_addr, cfg_wdata,       spine     61
-               pilot_level
-Read-back      cfg_ack, cfg_err, cfg_rdata, merged in the       strip     34
-               spine by their OR tree
-Returns        wr_ready, credit_valid, credit_pages, 9 per      strip     72
-               lane
-Time base      tb_aligned, tb_epoch, cb_sync, sync_miss_pulse   both      4
-Other          clock, reset, scan_en, scan_mode, scan chain     both      about 20
-               links
-Total                                                                     about 400
-=============  ===============================================  ========  =========
-
-The pin order of section 13.5 and the placement of the north strip units
-spread these over the three channels as planned below. The RPC bus keeps to
-the middle channel, which bounds its stage 1 wire (section 16.3). Each line
-includes about five scan crossings.
-
-=======  ================================================  =========  =========
-Channel  Planned use                                       Crossings  Of usable
-=======  ================================================  =========  =========
-1        returns of columns 0 and 1                        41         6%
-2        RPC bus, beat bus, clock trunk, reset, time base  219        30%
-3        configuration bus, pilot_level, read-back,        136        18%
-         returns of columns 2 and 3
-=======  ================================================  =========  =========
-
-Even all 400 crossings in one channel would take 54% of its usable tracks.
-The south row carries the 192 lane chip outputs, tb_phase, tb_aligned,
-clock, reset and scan links, about 220 in all, which leave each column
-through the channels beside it. The check is a global route of the floorplan
-with the synthesized netlist, which reports the use of each channel against
-the 70% limit.
-
-The mouths of every channel have soft placement blockages, which reach 25 um
-into the channel and 10 um out into the strip or the spine. Global placement
-keeps cells out of them, where the crossing nets turn, while buffers from
-timing repair may still be placed there. The rest of a channel takes
-placement, chiefly the store logic at the short-edge pins of its SRAMs.
-
-13.5 Pins
----------
-
-North and south pins are on met2 and west and east pins on met3, at least two
-tracks apart. Positions below are in die coordinates. The sides and order of
-the pins are as follows.
-
-=====  =============================================================  =====
-Edge   Pins, west to east or south to north                           Count
-=====  =============================================================  =====
-North  rpc_valid, rpc_lane and rpc_data within 620 um west of the     309
-       middle, clk at the middle with rst_n beside it, the coded
-       bits and the scheduler side band (cb_*) within 320 um east of
-       the middle, then the APB3 pins from 340 to 800 um east of the
-       middle
-South  chip_data of lane 0 to lane LANES - 1 in lane order, each      193
-       lane below its column, then chip_strobe east of the last
-       lane
-West   samp_in[159:0] within the south strip, scan_en, scan_mode      170
-       and scan_in[7:0] within the spine
-East   samp_out[159:0] within the south strip, scan_out[7:0] within   168
-       the spine
-=====  =============================================================  =====
-
-The samp pins lie at 1.36 um (two met3 tracks) and take 218 um of the south
-strip's 240 um. The 24 chip pins of a lane take a band of 70 um, and the two
-lanes of a column stand side by side in lane order from 20 um inside the
-column's west edge.
-
-A window of 500 um on the south edge is kept free of pins for the 160
-samp_out pins of revision B (section 17). It starts 10 um east of two thirds
-of the die width, at x = 2,334.84 um, and lies in the east third of the edge.
-A lane band that would fall in the window moves to 10 um east of it, which
-puts the bands of lanes 6 and 7 at 2,844.84 um. The 30 um of the south strip
-inside the window hold a soft placement blockage, so that revision B's output
-buffers find room without moving other cells.
-
-13.6 Pass-Through
------------------
-
-The two samp register stages are placed in the south strip at one third and
-two thirds of the core width, 1,158.74 and 2,317.48 um from the core's west
-edge. The second stage therefore lies just west of the revision B window.
-Each of the three segments (west pin to stage 1, stage 1 to stage 2, stage 2
-to east pin) is at most 1,158.74 + 5.52 = 1,164.26 um, under 1.3 mm. At the
-largest core that LANES = 8 allows (section 16.1) the segment is 1.247 mm.
-
-14 Clock Tree
-=============
-
-14.1 Core clock
----------------
-
-clk enters at the middle of the north edge. A buffered trunk carries it to a
-root buffer at the centre of the core, and a balanced tree from the root
-reaches every sink. The middle of the north edge lies over channel 2, so the
-trunk runs 869 um straight down the channel to the centre of the spine. With
-an odd number of columns the middle would lie over a macro, and the trunk
-would turn into the nearest channel.
-
-The farthest sinks are at the corners of the core, 1,738 + 869 = 2.61 mm from
-the centre. The tree reaches the strips through the channels. Its sinks are
-about 25,000 flip-flops and the clk0 pins of the SRAMs, which lie on the short
-edges in channels 1 and 3. The tree has one level of clock gating. Every
-flm_clkgate cell is a leaf of the balanced distribution and drives only local
-buffers and flip-flops, never another gate.
-
-Insertion delay is budgeted at ss_100C_1v60 as follows. The figures are
-estimates until the routed layout is measured.
-
-=================================  ==============  ======
-Segment                            Length          Budget
-=================================  ==============  ======
-Pin to root buffer (trunk)         0.87 mm         0.7 ns
-Root to regional buffers           up to 2.61 mm   1.7 ns
-Clock gate                                         0.5 ns
-Local buffers and wire to sinks    about 150 um    1.1 ns
-Total                                              4.0 ns
-=================================  ==============  ======
-
-The budget leaves 0.5 ns under the limit of 4.5 ns. Ungated sinks are
-balanced to the gated ones. Skew between any two clk sinks, the SRAM clock
-pins included, is held to 0.6 ns at both corners.
-
-14.2 APB clock and shift mode
------------------------------
-
-pclk enters with the APB3 pins and drives only the pclk side of flm_apb in
-the north strip, a few hundred sinks. Its tree is local, is not balanced with
-clk and keeps the same 0.6 ns skew limit. In shift mode both trees run at
-40 ns and every clock gate is held open by its test input.
-
-15 Power Grid
-=============
-
-The supplies are vccd1 and vssd1. The grid is built from the layers below.
-
-=================  ==========  ========  ========================  ==========================
-Layer              Direction   Width     Pitch                     Extent
-=================  ==========  ========  ========================  ==========================
-met1 followpins    horizontal  0.48 um   2.72 um, every row        every row
-met4 straps        vertical    1.60 um   one strap of each supply  strips, spine and channels,
-                                         every 50 um               none over macros
-met5 straps        horizontal  3.20 um   one strap of each supply  full core width, over
-                                         every 50 um               macros too
-=================  ==========  ========  ========================  ==========================
-
-Via stacks join the followpins to the met4 straps, and via4 joins the met4
-straps to the met5 straps at every crossing. Each SRAM has two vertical met4
-stripes of each supply along its short edges (vccd1 at 4.76 to 6.50 um and
-676.60 to 678.34 um, vssd1 at 1.36 to 3.10 um and 680.00 to 681.74 um from
-its west edge in R0). Eight met5 straps of each supply cross every macro,
-which gives 16 via4 arrays per supply per SRAM. The met4 straps take six of
-every 54 met4 tracks over the logic.
-
-The current is estimated as follows.
-
-===========================  ======  ============================================
-Load                         Power   Basis
-===========================  ======  ============================================
-8 SRAMs                      32 mW   4 mW each, the sign-off rule
-Clock tree and clock pins    40 mW   about 17,000 ungated flip-flops at
-                                     103.2192 MHz, estimate
-Logic and leakage            28 mW   estimate
-Total                        100 mW  62.5 mA per rail at 1.60 V
-===========================  ======  ============================================
-
-The limit is 3% of 1.60 V, 48 mV, on each rail. The met5 straps are fed at
-their west and east ends. The 34 straps of each supply share 62.5 mA, or
-1.84 mA each. A strap measures 0.0285 ohm/sq x 3,476.22 um / 3.20 um =
-31.0 ohm, and with its current drawn evenly and fed from both ends the drop
-at its middle is I x R / 8 = 7.1 mV. The 50 um met4 segments between met5
-straps and the followpins between met4 straps add less than 0.2 mV each.
-The static drop is therefore about 7 mV (0.5%) per rail. Fed from one end
-only, a strap drops I x R / 2 = 28 mV (1.8%), still under the limit. Sign-off
-measures the drop with the activity of the sustained workload and every SRAM
-at 4 mW.
-
-16 Sizing and Budgets
-=====================
-
-16.1 Lane count
----------------
-
-The first synthesis ran at LANES = 12 and gave 0.125 mm2 of cells per lane
-and about 0.050 mm2 for the shared units, against the 0.085 to 0.09 mm2 per
-lane that was planned (run record R01 Trial Synthesis and the Lane Count).
-From 12 lanes the site's 24 sector-carriers take two blocks, and below 12
-they take three, for which eight lanes each suffice. LANES is therefore the
-largest count of 12 or more whose 55% 2:1 outline stays under 7 mm2 and whose
-north row passes the track check of section 13.4, or 8 if none does. With the
-cell area of the first synthesis the counts compare as follows.
-
-=====  =========  =========  ==================================================
-LANES  Core       Die        Result
-=====  =========  =========  ==================================================
-12     9.03 mm2   9.10 mm2   over 7 mm2
-11     8.28 mm2   8.35 mm2   over 7 mm2
-10     7.54 mm2   7.61 mm2   over 7 mm2
-9      6.79 mm2   6.86 mm2   fits with the row of five macros in the south,
-                             whose channels are 60.2 um wide, but a ninth lane
-                             would stay unused in each of the three blocks
-8      6.05 mm2   6.10 mm2   fits, channels of 237.21 um
-=====  =========  =========  ==================================================
-
-No count of 12 or more fits, so LANES = 8. The die reaches 7 mm2 at 1.54 mm2
-of cells, 47% above the first synthesis, so the outline holds while the RTL
-settles.
-
-16.2 Port budgets
------------------
-
-The port budgets are external delays against the mean clock arrival at the
-port registers (section 11). The time left inside the block is the period
-less 0.3 ns of uncertainty and the budget, and it covers the input or output
-buffer, the wire and the register's setup or clock-to-output. The budgets and
-the estimated use are as follows.
-
-==========================  ========  ==========  ==========  ==========  =============
-Interface                   Base      Revision B  Left, base  Left, B     Estimated use
-==========================  ========  ==========  ==========  ==========  =============
-Coded bits, side band, RPC  4.4 ns    4.4 ns      4.988 ns    4.988 ns    1.2 ns
-Chip output                 3.9 ns    5.33 ns     5.488 ns    4.058 ns    1.3 ns
-Pass-through in             3.9 ns    4.85 ns     5.488 ns    4.538 ns    2.1 ns
-Pass-through out            3.9 ns    4.85 ns     5.488 ns    4.538 ns    2.3 ns base,
-                                                                          1.6 ns B
-APB3, pclk of 20 ns         8 ns      8 ns        11.7 ns     11.7 ns     1.5 ns
-Scan, func                  2.906 ns  2.906 ns    6.482 ns    6.482 ns    1.5 ns
-Scan, shift of 40 ns        12 ns     12 ns       27.7 ns     27.7 ns     1.5 ns
-==========================  ========  ==========  ==========  ==========  =============
-
-The scan budgets are 30% of the period of their mode. Port registers stand
-within 150 um of their pins, except the pass-through stages of section 13.6
-and the cb_sync register of the time base, which has about 0.6 mm to cover
-in its 4.988 ns. The chip output registers lie in the south strip below their
-lanes, so the base layout already meets revision B's 5.33 ns.
-
-16.3 RPC path
--------------
-
-A stage of the core clock leaves
-
-    (9.688 - 0.3 - 0.50) / 1.05 - 0.75 = 7.71 ns
-
-of logic and wire after 0.3 ns of uncertainty, a setup time of about 0.50 ns,
-5% on-chip variation on the launch path and a clock-to-output of about
-0.75 ns. The setup and clock-to-output figures are those of the scan
-flip-flop at ss_100C_1v60 with slow input slews. A full adder level costs
-about 1.2 ns there. The stages of section 12.6 are budgeted as follows.
-
-=====  =========================================================  ========  ======
-Stage  Logic and wire ahead of the register                       Estimate  Spare
-=====  =========================================================  ========  ======
-1      lane compare and up to 2.4 mm of wire from the north       3.0 ns    4.7 ns
-       strip to the lane
-2      sign from the RPC bit and the Walsh chip (0.8 ns), five    6.8 ns    0.9 ns
-       levels of 3:2 compression (6.0 ns)
-3      five levels of 3:2 compression, to two rows each for I     6.0 ns    1.7 ns
-       and Q
-4      4:2 fold with the PN chips (2.4 ns), carry-propagate add   6.7 ns    1.0 ns
-       (2.7 ns), saturation and chip selection (1.6 ns)
-5      up to 1.5 mm of wire from the lane to the south strip      1.7 ns    6.0 ns
-=====  =========================================================  ========  ======
-
-Stages 2 to 4 have no room for further logic. The stage 1 and stage 5 wires
-stay short because the RPC bus enters next to the middle of the north edge
-and crosses in the middle channel, and because each lane's chip pins lie
-below its column.
-
-16.4 SRAM read path
--------------------
-
-The SRAM registers its inputs on the rising edge of clk, and its read data
-leaves after the falling edge. The read register stands at the dout0 pins and
-captures on the next rising edge, which leaves half a period, 4.844 ns.
-The macro has a typical view only, so its delays are derated by 10%. Of the
-half period at least 2 ns must stay free at ss_100C_1v60, for the typical
-model's error and for the clock's duty-cycle distortion. The estimate, which
-rests on the typical-only model, is as follows.
-
-=========================  ========  ===========================================
-Item                       Estimate  Basis
-=========================  ========  ===========================================
-Read data delay            0.58 ns   0.38 to 0.53 ns after the falling edge,
-                                     typical, derated by 10%
-Wire to the read register  0.10 ns   register at the dout0 pins
-Setup                      0.50 ns   scan flip-flop, slow input slew
-Uncertainty                0.30 ns
-Used                       1.48 ns
-Free                       3.36 ns   of the 4.844 ns half period, at least 2 ns
-                                     required
-=========================  ========  ===========================================
-
-The address, data and control inputs of the macro have a full period. The
-macro's 0.04 ns slew limit on its address and mask pins is met by no cell and
-is listed as a macro pin exception with that reason.
-
-17 Revision B
-=============
-
-Revision B moves the demodulators below the block. It is applied by a script
-to the signed-off routed database of the base layout, and the RTL, outline,
-macros and all other pins stay as they are. The script does the following:
-
-* moves samp_out[159:0] from the east edge into the window of section 13.5,
-  at 3.12 um pitch on met2
-* removes the routes and repeaters from the second pass-through stage to the
-  old pins, and buffers and routes those nets to the new pins
-* applies revision B's constraints, with 4.85 ns on both pass-through
-  interfaces and 5.33 ns on the chip output
-* repairs timing without adding, removing, moving or resizing any clock
-  buffer or clock gate
-* reports the share of instances added, removed, moved or resized
-
-The clock tree is frozen, and the second pass-through stage stays where it
-is, since it already stands just west of the window. The new path
-from that stage to its pins is at most about 0.63 mm, against 1.16 mm to the
-old pins. Instances are counted over the standard cells and macros of the
-signed-off netlist, and physical-only cells (taps, fill, decap) are counted
-in neither the changes nor the total. At most 3% may change, about 2,850 of
-the roughly 95,000 instances expected after placement at LANES = 8. The ECO
-is estimated at about 480 changed instances (0.5%), from 320 repeaters
-removed and 160 output buffers added.
-
-The ECO netlist is proved equivalent to the RTL, and revision B is signed off
-again under its own configuration, with the same limits and a frozen table
-that holds the clock tree.
