@@ -204,8 +204,19 @@ module flm_tb;
     $display("[%0t] cycle %0d G %0d: %s", $time, cycle, g_now(), text);
   endfunction
 
-  task automatic finish_run();
+  // The verdict is printed a little after a falling clock edge, where no
+  // memory model prints in the same time step.
+  bit stop_requested = 0;
+
+  function automatic void finish_run();
+    stop_requested = 1;
+  endfunction
+
+  initial begin
     int total;
+    wait (stop_requested);
+    @(negedge clk);
+    #(0.1);
     total = errors + model.errors + model.ambiguous;
     if (total == 0) begin
       $display("run %s: %0d cycles, %0d beats, %0d strobes", test_name, cycle, beats_taken, strobe_count);
@@ -216,7 +227,7 @@ module flm_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  endtask
+  end
 
   // Watchdog, set by each run in simulated nanoseconds
   real watchdog_ns = 20.0e6;
@@ -737,9 +748,10 @@ module flm_tb;
     bit error;
     apb_read(REG_ID, id, error);
     if (error || id[31:16] != 16'h464C || id[15:0] < 8 || id[15:0] > 14) begin
-      $display("ID register read %h, error %b", id, error);
-      $display("BENCH FAIL");
-      $finish;
+      fail($sformatf("ID register read %h, error %b", id, error));
+      finish_run();
+      forever
+        @(posedge clk);
     end
     lanes = int'(id[15:0]);
     model.lanes = lanes;

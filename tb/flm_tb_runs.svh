@@ -345,14 +345,26 @@
   // mac: RPC deadline, window edges and gain commits
   // ==========================================================================
 
+  // Gain writes are kept in order of their start
+  function automatic void add_gain_write(ref longint starts[$], ref int lanes_of[$], input longint start, input int k);
+    int n;
+    n = starts.size();
+    while (n > 0) begin
+      if (starts[n - 1] <= start)
+        break;
+      n--;
+    end
+    starts.insert(n, start);
+    lanes_of.insert(n, k);
+  endfunction
+
   task automatic run_mac();
     longint last_slot;
     longint last_burst;
     int position;
     int covered[64];
+    longint write_start[$];
     int write_lane[$];
-    longint write_burst[$];
-    int write_chip[$];
     bit [15:0] first_value;
     bit [15:0] second_value;
     bit [31:0] data;
@@ -361,7 +373,7 @@
 
     last_slot = 2;
     void'($value$plusargs("slots=%d", last_slot));
-    last_burst = 4 * last_slot + 3;
+    last_burst = 4 * last_slot + 4;
     watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * (last_slot + 2);
 
     bring_up(1);
@@ -391,22 +403,27 @@
       void'(plan_rpc(model.lane[0].opening(5) + 300 + n, lanes + (n % (16 - lanes)), random_word(), 1));
 
     // Gain writes: one per lane and burst, at chip positions that cover 0 to 63.
-    // Lane 0 keeps bursts 4 to 6 for the pending read-back case and makes up
-    // the positions it missed in later bursts.
+    // Lane 0 writes at chip 40 of burst 4 for the pending read-back case, sits
+    // out burst 5 behind it, and makes up the missing positions later.
     foreach (covered[c])
       covered[c] = 0;
+    covered[40] = 1;
     for (longint b = 4; b <= last_burst; b++)
-      for (int k = 0; k < lanes; k++) begin
-        if (k == 0 && b <= 6)
-          continue;
+      for (int k = 1; k < lanes; k++) begin
         position = int'((8 * (b - 4) + k) % 64);
-        if (k == 0)
-          position = int'((8 * (b - 7)) % 64);
-        write_lane.push_back(k);
-        write_burst.push_back(b);
-        write_chip.push_back(position);
+        add_gain_write(write_start, write_lane, CHIP_CYCLES * (burst_first_chip(b) + position) + k + 2, k);
         covered[position]++;
       end
+    begin
+      longint b;
+      b = 6;
+      foreach (covered[c])
+        if (covered[c] == 0 && b <= last_burst) begin
+          add_gain_write(write_start, write_lane, CHIP_CYCLES * (burst_first_chip(b) + c) + 2, 0);
+          covered[c]++;
+          b++;
+        end
+    end
     foreach (covered[c])
       if (covered[c] == 0)
         note($sformatf("gain write at burst chip %0d not covered in this length", c));
@@ -432,18 +449,17 @@
     join_none
 
     foreach (write_lane[n]) begin
-      longint start_g;
-      int k;
-      k = write_lane[n];
-      start_g = CHIP_CYCLES * (burst_first_chip(write_burst[n]) + write_chip[n]) + k + 2;
-      if (start_g < g_now())
+      if (write_start[n] < g_now()) begin
+        fail($sformatf("gain write for lane %0d at %0d could not start in time", write_lane[n], write_start[n]));
         continue;
-      wait_g(start_g);
-      write_gain(k, int'($urandom % 64), 16'($urandom));
+      end
+      wait_g(write_start[n]);
+      write_gain(write_lane[n], int'($urandom % 64), 16'($urandom));
     end
 
-    wait_g(slot_start(last_slot) + CHIP_CYCLES * 1650);
-    expect_read(lane_address(0, GAIN_BASE + 16'(4 * 17)), {16'h0, second_value}, 32'hFFFF);
+    wait_g(CHIP_CYCLES * (burst_first_chip(last_burst) + 66));
+    for (int k = 0; k < lanes; k++)
+      expect_read(lane_address(k, GAIN_BASE + 16'(4 * 17)), {16'h0, model.gain_read(k, 17)}, 32'hFFFF);
     check_counters();
   endtask
 
