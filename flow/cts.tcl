@@ -22,6 +22,10 @@ set cluster_size 30
 set max_skew     0
 set hold_margin  0.05
 
+# Sign-off holds register clock pins to 150 ps at the typical corner, about
+# two thirds of their slew at the slow corner, where the tree is built.
+set sink_slew    0.22
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -49,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $root_cell -buf_list $tree_cells -sink_clustering_size $cluster_size \
-    -max_skew $max_skew -no_gate_clones
+    -max_sink_slew $sink_slew -max_skew $max_skew -no_gate_clones
 
 foreach inst $clock_gates {
     $inst setDoNotTouch 1

@@ -25,6 +25,15 @@ global_placement -density $place_density
 
 source $flow_dir/scan_stitch.tcl
 
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port that switches meets a buffer. The ports under case analysis
+# (scan_mode) are left out by buffer_ports and get theirs by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[[ord::get_db_block] findBTerm scan_mode] getNet] \
+    -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
 global_placement -density $place_density -incremental -timing_driven
 
 # ------------------------------------------------------------------------------

@@ -71,11 +71,14 @@ set_extraction_rules_file $::env(RCX_MAX)
 # Its paths into the pclk chain are left to the shift mode's sign-off, where
 # both clocks run together at 40 ns; at the core period they would count as
 # a crossing.
+# The slew limit keeps a tenth in hand for sign-off's own extraction, which
+# read up to 9% more on long repaired nets.
 proc read_constraints {} {
     global flow_dir
     read_sdc $flow_dir/../constraints/flm_func.sdc
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    set_max_transition 0.9 [current_design]
 }
 
 proc connect_supplies {} {
