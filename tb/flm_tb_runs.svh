@@ -13,6 +13,7 @@
       "errors":    run_errors();
       "sync":      run_sync();
       "registers": run_registers();
+      "period":    run_period();
       default: begin
         $display("unknown run %s", test_name);
         errors++;
@@ -65,13 +66,6 @@
     return count;
   endfunction
 
-  task automatic end_of_run_checks();
-    wait_stream_empty();
-    check_credits_home();
-    check_counters();
-    check_free_pages();
-  endtask
-
   // ==========================================================================
   // workload: every lane and interlace busy, lane 0 at capacity
   // ==========================================================================
@@ -80,7 +74,6 @@
     longint last_slot;
     int idle;
     int fifth_sent;
-    beat_t beats[$];
 
     last_slot = 4;
     void'($value$plusargs("slots=%d", last_slot));
@@ -127,6 +120,7 @@
 
     for (int k = 0; k < lanes; k++)
       expect_read(lane_address(k, LANE_STATUS), 32'h3, 32'h3);
+    check_credits_home();
     check_counters();
     check_free_pages();
 
@@ -470,7 +464,6 @@
   task automatic run_store();
     beat_t first[$];
     beat_t second[$];
-    beat_t merged[$];
     int next_sent;
 
     watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 4.0;
@@ -622,6 +615,7 @@
         note($sformatf("lane %0d: last beat at slot 1 cutoff %0d, no terminate taken",
                        k, first_packet[k].last_cycle - cutoff(1)));
     end
+    check_credits_home();
     check_counters();
     check_free_pages();
   endtask
@@ -693,6 +687,7 @@
     check_free_pages();
 
     wait_g(slot_start(2) + CHIP_CYCLES * 2);
+    check_credits_home();
     check_counters();
     check_free_pages();
   endtask
@@ -878,4 +873,27 @@
     end
     expect_read(REG_BAD_RPC, 32'h0);
     expect_read(REG_STATUS, 32'h1, 32'h1);
+  endtask
+
+  // ==========================================================================
+  // period: a whole PN period, with pulses on and next to its boundary
+  // ==========================================================================
+
+  task automatic run_period();
+    watchdog_ns = 2.0e6 + clk_period * (PN_CYCLES + SLOT_CYCLES);
+    bring_up(1);
+    align_now();
+    plan_burst_words(0, 67, 30);
+
+    // Four-slot packets keep every slot of the period busy
+    for (int k = 0; k < lanes; k++)
+      for (int s = 1; s <= 4; s++)
+        send_packet(k, s % 4, 8, 0, int'($urandom % 3), 4, int'($urandom % 4), 1 + int'($urandom % 64));
+
+    // One pulse a cycle early, then one on the boundary
+    plan_sync(at(PN_CYCLES - 3));
+    plan_sync(at(PN_CYCLES - 2));
+    wait_g(PN_CYCLES + CHIP_CYCLES * 500);
+    expect_read(REG_STATUS, 32'h1, 32'h1);
+    check_counters();
   endtask
