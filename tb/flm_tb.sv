@@ -242,7 +242,7 @@ module flm_tb;
     end
 
   // ==========================================================================
-  // Time helpers
+  // Time arithmetic
   // ==========================================================================
 
   function automatic longint slot_start(longint slot);
