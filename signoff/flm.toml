@@ -4,10 +4,14 @@
 include = "signoff/flm.limits.toml"
 design  = "design.json"
 
+[vars]
+synth_netlist = "build/synth/flm.v"
+layout_dir    = "build/flow"
+
 [files]
-synth = "build/synth/flm.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$synth_netlist"
+def   = "$layout_dir/6_final.def"
+gds   = "$layout_dir/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # SRAM
@@ -82,3 +86,16 @@ reason = "Held APB address and write data, stable while the synchronized request
 scheme = "qualified"
 from   = ["u_apb.result_rdata_q", "u_apb.result_err_q"]
 reason = "Core read data and error, stable while the synchronized core state reads done."
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["penable"]
+reason = "The APB slave starts a transfer on psel and ends it with pready, which a compliant APB3 master pairs with penable; the pin carries no other information."
+
+[[allow]]
+what   = "unread_input"
+names  = ["pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "No register has a writable bit above bit 24 (the PN offset of LANE_CTRL), so the top seven write-data bits are unused."
