@@ -101,8 +101,8 @@ if {$channel < 30.0} {
     error [format "macro channels of %.1f um are too narrow for %d lanes" $channel $lanes]
 }
 
-# The row edges facing the strips sit 0.8 um above a 6.9 um grid line, which
-# the router reaches cleanly.
+# Each row's top edge sits 0.8 um above a 6.9 um grid line, where the router
+# reaches the macro pins cleanly.
 set north_top    [expr {[snap_down [expr {$core_ury - $north_strip - $macro_grid_lift}] $macro_grid] + $macro_grid_lift}]
 set north_bottom [expr {$north_top - $macro_height}]
 set south_top    [expr {[snap [expr {$core_lly + $south_strip + $macro_height - $macro_grid_lift}] $macro_grid] + $macro_grid_lift}]
