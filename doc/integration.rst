@@ -16,12 +16,12 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macro per lane. It has eight lanes, so the
 modem carries three blocks for its 24 sector-carriers. Each lane emits one
 complex chip every 84 cycles of the 103.2192 MHz core clock. The die is
 planned at 3,487.26 x 1,748.96 um and is frozen at RTL freeze
-(Invermere-FLM Specification, section 13.1).
+(Invermere-FLM Specification, section 4.1).
 
 The block is delivered in two revisions. Revision B differs from the base
 only in the position of samp_out and in its port budgets. The binding
-description is the Invermere-FLM Specification, and these notes cite it by
-section.
+descriptions are the Invermere-FLM Specification and the Invermere-FLM
+Interface, and these notes cite them by title and section.
 
 2 Views
 =======
@@ -93,7 +93,8 @@ Budgets are external delays against the mean clock arrival at the block's
 port registers. The Liberty model carries the block's clock insertion delay,
 so the chip's clock tree can balance the block against its own sinks. Every
 input is driven by sky130_fd_sc_hd__buf_2 and every output drives 20 fF. The
-budgets are as follows (Invermere-FLM Specification, sections 11 and 16.2).
+budgets are as follows (Invermere-FLM Interface, section 1, and
+Invermere-FLM Specification, section 7.2).
 
 =============================  ====================================  ============  ============
 Interface                      Ports                                 Base          Revision B
@@ -112,7 +113,7 @@ Every port, shift              all                                   30% of 40 n
 6 Pins
 ======
 
-The pins lie on the edges below (Invermere-FLM Specification, section 13.5).
+The pins lie on the edges below (Invermere-FLM Specification, section 4.5).
 
 =====  ====================================================================
 Edge   Pins
@@ -139,7 +140,7 @@ The supplies are vccd1 and vssd1. Their pins are the horizontal met5 straps
 of the block, 3.2 um wide, one of each supply every 50 um, running across the
 full width. The chip grid joins them at the west and east die edges. The
 block's power is estimated at 100 mW, of which the eight SRAMs take 32 mW at
-4 mW each (Invermere-FLM Specification, section 15).
+4 mW each (Invermere-FLM Specification, section 6).
 
 The block's limit is a static drop of 3% of 1.60 V on each rail, measured
 from the ends of its met5 straps, and the estimate is about 7 mV fed from
@@ -154,7 +155,7 @@ limit less the block's 3%.
 samp_in[159:0] reaches samp_out[159:0] through exactly two register stages
 of clk, so samp_out in cycle t + 2 equals samp_in in cycle t. The stages have
 no reset, and samp_out is unknown for two cycles after clk starts
-(Invermere-FLM Specification, section 10). The two stages stand at one third
+(Invermere-FLM Interface, section 9). The two stages stand at one third
 and two thirds of the width, and no wire segment between pins and stages is
 longer than 1.3 mm.
 
@@ -162,33 +163,33 @@ longer than 1.3 mm.
 ========================
 
 The scheduler and software must keep the rules below. Each rule is stated in
-full in the cited section of the Invermere-FLM Specification.
+full in the cited section of the Invermere-FLM Interface.
 
 * Credits. The scheduler starts with 32 credits per lane after rst_n, one
   per free page of 512 bits. It sends a header only while it holds credits
   for all the packet's pages. Returned pages arrive on cb_credit_* within
-  4 x LANES + 16 cycles of being freed (section 6.2).
+  4 x LANES + 16 cycles of being freed (section 5.2).
 * Interlaces. Each interlace of a lane holds one packet in transmission and
   one waiting. The scheduler sends a header for an interlace only when no
   packet waits there, that is from the decision point at which the previous
   packet started or after it was dropped, and alternates the tag with each
   header. A header that finds a waiting packet is dropped, and its pages
-  return as credits (sections 6.3 and 6.4).
+  return as credits (sections 5.3 and 5.4).
 * Cutoff. A packet starts in slot n only if its last beat was taken at the
   port at or before the cycle in which the time base reads (n - 1, 2000, 0),
   and a terminate takes effect in slot n on the same condition. The
   scheduler must count a packet from the cycle in which its last beat was
   taken, that is with cb_tvalid and cb_tready both high, and never from the
-  cycle in which it was offered (section 6.3).
+  cycle in which it was offered (section 5.3).
 * Alignment. cb_sync marks the start of the 16-slot PN period. A pulse in
   cycle t aligns the time base to (0, 0, 0) in cycle t + 2. Later pulses must
   fall in the cycle that reads (15, 2047, 82), and others are counted and
-  ignored (section 3).
+  ignored (section 2).
 * RPC. The word of lane k for a burst whose first chip is PN chip m0 must be
   at the port no later than cycle 84 x m0 + 79 + k. The window opens at the
   end of the lane's previous burst, and words outside it are dropped and
-  counted (section 7).
+  counted (section 6).
 * Gains. Software writes all 64 gain entries of a lane before it enables the
   lane. A write is committed at the opening of the lane's next RPC window,
   and a read of an entry with a write pending returns the pending value
-  (section 8).
+  (section 7).

@@ -33,10 +33,12 @@ credits to the scheduler. A symbol mapper (QPSK, 8-PSK, 16-QAM) feeds the
 combiner applies per-index RPC and DRCLock gains from a 64-entry table and sums
 the 64-ary Walsh-covered symbols. A chip multiplexer selects pilot, MAC and
 data chips ahead of the quadrature PN spreader. Configuration is over APB3.
+The behaviour at the ports and registers is specified in the Invermere-FLM
+Interface.
 
 The block is one flat level named ``flm`` on sky130_fd_sc_hd with one
 sky130_sram_2kbyte_1rw1r_32x512_8 macro per lane. ``LANES`` is a parameter of
-the top module, from 8 to 14, set by the sizing rule of section 16.
+the top module, from 8 to 14, set by the sizing rule of section 7.1.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -95,374 +97,12 @@ are bypassed so that rst_n and presetn act from their pins, and every clock
 gate is enabled by its test input. Scan chains never mix clock domains, and no
 chain ends on the first stage of a synchronizer.
 
-3 Time Base
-===========
 
-The time base counts phase (0 to 83) within a chip, chip (0 to 2,047) within
-a slot and slot (0 to 15) within the 32,768-chip PN period. Its reading in a
-cycle is written (slot, chip, phase). The PN chip index is
-m = 2,048 x slot + chip, and the interlace of a slot is slot modulo 4.
+3 Units and Internal Interfaces
+===============================
 
-After rst_n the time base is unaligned. cb_sync is registered at the port. If
-cb_sync is high at the port in cycle t, the time base reads (0, 0, 0) in cycle
-t + 2 and is aligned from then on. Later pulses are compared with the
-expected boundary. A pulse in a cycle in which the time base reads
-(15, 2047, 82) is on the boundary and changes nothing. Any other pulse is
-counted in SYNC_MISS and ignored. Only rst_n clears the alignment.
-
-In this document a global cycle number G counts cycles of an aligned time base,
-G = 84 x m + phase, and wraps every 2,752,512 cycles.
-
-Lane k runs exactly k cycles behind lane 0. Its local time in cycle G is the
-time base reading of cycle G - k.
-
-4 Chip Output
-=============
-
-Lane k's output register loads chip m at the end of cycle G = 84 x (m + 1) + k
-and holds it until it loads chip m + 1. chip_strobe is high in every cycle
-G = 84 x (m + 1) + LANES with m >= 0, so in that cycle chip_data holds chip m
-of every lane. The first strobe after alignment therefore comes in cycle
-84 + LANES. chip_strobe is high in exactly one cycle of every 84.
-
-Lane k occupies chip_data[24k+11:24k] (I) and chip_data[24k+23:24k+12] (Q),
-both in two's complement.
-
-A lane that does not transmit a slot emits (0, 0) for all its chips.
-
-4.1 Chip values
----------------
-
-Every chip is formed from an unspread value (I, Q), spread by the lane's PN
-chips pI and pQ (+1 for a PN bit of 0, -1 for a PN bit of 1) and saturated.
-
-    I_out = sat(I x pI - Q x pQ)
-
-    Q_out = sat(I x pQ + Q x pI)
-
-where sat() clamps to the range -2,048 to 2,047.
-
-===========  ================================================================
-Field        Unspread value (I, Q)
-===========  ================================================================
-pilot        (PILOT_LEVEL, 0)
-MAC          section 4.3
-preamble     (768 x v, 0), section 4.4
-data         (16 x DI, 16 x DQ), section 4.2
-idle data    (0, 0)
-===========  ================================================================
-
-4.2 Data chips
---------------
-
-The 1,600 data chips of a slot are numbered j = 0 to 1,599 in slot order
-(slot chips 0 to 399, 624 to 1,423 less the MAC and pilot fields, and so on).
-They form 100 Walsh periods of 16 chips. Each period takes 16 symbols s(0) to
-s(15) from the packet's coded bits, M bits each (M = 2 for QPSK, 3 for 8-PSK,
-4 for 16-QAM). Symbol w takes the stream bits b0 to b(M-1) at stream positions
-p + M x w to p + M x w + M - 1, where p is the position of the period's first
-bit. Chip c (0 to 15) of the period is
-
-    DI(c) = sum over w of sI(w) x W16(w, c)
-
-    DQ(c) = sum over w of sQ(w) x W16(w, c)
-
-with the Walsh function W16(w, c) = (-1) to the power popcount(w AND c).
-
-The symbol maps are as follows. QPSK maps (b0, b1) to
-(3 - 6 x b0, 3 - 6 x b1). 16-QAM maps (b0, b1) to I and (b2, b3) to Q, each
-pair by the level table 00 to 3, 01 to 1, 11 to -1, 10 to -3. 8-PSK maps
-v = b0 + 2 x b1 + 4 x b2 to the point number n below, and n to (I, Q).
-
-====  ==  ==  ==  ==  ==  ==  ==  ==
-v     0   1   3   2   6   7   5   4
-n     0   1   2   3   4   5   6   7
-I     4   3   0   -3  -4  -3  0   3
-Q     0   3   4   3   0   -3  -4  -3
-====  ==  ==  ==  ==  ==  ==  ==  ==
-
-4.3 MAC chips
--------------
-
-Each slot has four MAC bursts of 64 chips, at slot chips 400, 560, 1,424 and
-1,584. Chip c (0 to 63) of a burst, with RPC word r and gains gR and gD of
-the lane's gain table, is
-
-    I = sum over i of (1 - 2 x r[i]) x gR(i) x W64(i, c)
-
-    Q = sum over i of (1 - 2 x r[64 + i]) x gD(i) x W64(i, c)
-
-for MAC index i = 0 to 63, with W64(i, c) = (-1) to the power
-popcount(i AND c). Gains are unsigned 8-bit values. r[63:0] are the RPC bits
-and r[127:64] the DRCLock bits.
-
-4.4 Preamble chips
-------------------
-
-A packet whose header asks for a preamble of N chips (N = 0, 64, 128 or 256)
-replaces the first N data chips of its first slot with preamble chips. These
-periods take no coded bits. Preamble chip j uses the biorthogonal cover of the
-packet's MAC index u:
-
-    v(j) = (-1) to the power (u[0] XOR W(j)),
-
-where W(j) is 0 if W64(u[5:1], j mod 64) is +1 and 1 otherwise.
-
-4.5 PN sequences
-----------------
-
-The in-phase and quadrature PN sequences follow the recursions
-
-    i(n) = i(n-15) XOR i(n-10) XOR i(n-8) XOR i(n-7) XOR i(n-6) XOR i(n-2)
-
-    q(n) = q(n-15) XOR q(n-12) XOR q(n-11) XOR q(n-10) XOR q(n-9) XOR q(n-5)
-           XOR q(n-4) XOR q(n-3)
-
-of the characteristic polynomials x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
-x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1. Each has a single run
-of 14 zeros per 32,767 chips, and one zero is inserted after that run, giving
-a period of 32,768. The reference index 0 is the first chip (a one) after the
-run of 15 zeros, so the reference indices 32,753 to 32,767 are zeros.
-
-A lane with PN offset o (0 to 511, in units of 64 chips) uses the reference
-chips at index (m - 64 x o) modulo 32,768 for its chip m.
-
-5 Lane Control
-==============
-
-A lane is switched on by LANE_CTRL.ENABLE. The PN generator of an enabled lane
-first locks, which takes at most 33,000 cycles after alignment or after the
-enable reaches the core, whichever is later. The PN offset is taken when
-locking starts. Writing a new offset has no effect until the lane has been
-switched off and on again.
-
-Each slot n has a decision point in the cycle in which the lane's local time
-reads (n - 1, 2001, 0), with slot -1 meaning slot 15 of the previous period. A
-lane transmits slot n if, at that point, it is enabled and locked. A lane that
-is switched off stops at its next decision point and then unlocks. A lane
-enabled before cb_sync first transmits slot 1 after alignment.
-
-6 Packet Store
-==============
-
-6.1 Beats
+3.1 Units
 ---------
-
-The coded-bit port is AXI4-Stream. A beat is taken when cb_tvalid and
-cb_tready are both high. cb_tdest names the lane, cb_tid the interlace and
-cb_tuser the beat kind.
-
-========  ==========  ========================================================
-cb_tuser  Kind        Use
-========  ==========  ========================================================
-0         data        64 coded bits of the packet being written on
-                      (lane, interlace)
-1         header      starts a packet, fields below
-2         terminate   ends a packet early, cb_tdata[0] is the packet tag
-3         reserved    dropped and counted
-========  ==========  ========================================================
-
-The header fields are in cb_tdata.
-
-=======  ============  ========================================================
-Bits     Field         Values
-=======  ============  ========================================================
-5:0      PAGES         pages reserved for the packet, 1 to 32
-6        TAG           packet tag, named again by a terminate beat
-8:7      MOD           0 QPSK, 1 8-PSK, 2 16-QAM, 3 reserved
-12:9     SLOTS         slots to transmit, minus one (1 to 16 slots)
-14:13    PREAMBLE      preamble length, 0, 64, 128 or 256 chips
-20:15    MAC_INDEX     MAC index u of the preamble cover
-63:21    reserved      ignored
-=======  ============  ========================================================
-
-Data beats follow the header, and cb_tlast marks the last data beat of the
-packet. Data beat d holds coded bits 64 x d to 64 x d + 63, bit 0 first. The
-packet length L is 64 times the number of data beats, at most 512 x PAGES.
-Beats of packets on different lanes and interlaces may be interleaved freely.
-
-6.2 Capacity and credits
-------------------------
-
-Each lane's store holds 32 pages of 512 bits (16 words of 32 bits), shared by
-its four interlaces. The scheduler holds one credit for each free page of each
-lane, starts with 32 per lane after rst_n, and sends a header only with
-credits for all its pages. The store reserves all the packet's pages when it
-takes the header, so packets written side by side can never fill the store
-between them. Four interlaces at once allow eight pages a packet, and a
-16-QAM single-slot packet (6,400 bits, 13 pages) leaves room for one more
-packet behind it.
-
-Pages are returned on cb_credit_valid, cb_credit_lane and cb_credit_pages. A
-return is valid for one cycle and names a lane and a count from 1 to 32.
-Returns from several lanes are merged in any order, and returns for one lane
-may be split or added together. Every freed page is returned within
-4 x LANES + 16 cycles.
-
-6.3 Interlaces and decision points
-----------------------------------
-
-Each interlace of a lane holds at most one packet in transmission and one
-waiting. The cutoff of slot n is the cycle in which the time base reads
-(n - 1, 2000, 0). At slot n's decision point (section 5), for the interlace
-i = n modulo 4 of a transmitting lane, the store acts in this order.
-
-1. A packet in transmission on i ends if it has transmitted all its slots, or
-   if a terminate for it was taken at the port at or before the cutoff. Its
-   pages are freed.
-2. If no packet is then in transmission on i, and the waiting packet's last
-   beat was taken at the port at or before the cutoff, the waiting packet
-   starts in slot n.
-3. The packet in transmission on i, if any, transmits slot n.
-
-A packet transmits its slots on its interlace only, every fourth slot. It
-continues through its coded bits from slot to slot and wraps to its first bit
-after bit L - 1. The preamble is sent in its first slot only. A slot of a
-transmitting lane with no packet in transmission on its interlace is idle:
-its data chips are zero, and its pilot and MAC fields are sent as usual.
-
-The scheduler sends a header for an interlace only when no packet waits
-there, that is from the decision point at which the previous packet started
-(its last beat was taken by that slot's cutoff) or was dropped. A second
-header while a packet waits is dropped as full. The scheduler alternates the
-tag with each header of an interlace.
-
-A terminate names the lane, interlace and tag of the packet in transmission,
-and ends it at the interlace's next decision point. A terminate for a packet
-that already has one pending is taken and changes nothing.
-
-6.4 Dropped beats
------------------
-
-A beat that cannot be stored is taken, dropped and counted in the lane's
-DROP_COUNT (or in BAD_LANE when cb_tdest is LANES or more):
-
-* a header with PAGES of 0 or over 32, MOD of 3, or cb_tlast high
-* a header that finds a waiting packet on its interlace (full), or fewer
-  free pages than PAGES
-* a data beat with no packet being written on its interlace, or beyond
-  512 x PAGES bits (a dropped beat with cb_tlast high still completes its
-  packet, so an overlong packet never blocks its interlace)
-* a terminate whose tag does not match the packet in transmission on its
-  interlace, or with no packet in transmission
-* a beat of kind 3
-
-The pages of a dropped header are returned as credits (PAGES of them, none
-for PAGES of 0, and PAGES modulo 64 as sent for a count over 32).
-
-cb_tready is low during rst_n, while the time base is unaligned, and while a
-taken beat waits in the ingress skid buffer for the write buffer of its lane.
-A write buffer drains within 16 cycles, so one lane never stalls the stream
-for long.
-
-7 RPC and DRCLock Port
-======================
-
-rpc_valid marks one lane-tagged word per cycle. rpc_lane names the lane and
-rpc_data carries the RPC bits (63:0) and DRCLock bits (127:64) of MAC indices
-0 to 63.
-
-The deadline of lane k for a burst whose first chip is PN chip m0 is cycle
-G = 84 x m0 + 79 + k at the port. The window for that burst opens in the cycle
-G = 84 x (m1 + 64) + k, where m1 is the first chip of the lane's previous
-burst, or at alignment for the first burst. A word for lane k at the port
-within the window is taken, and the last one taken before the deadline is used
-for every chip of the burst. A word for lane k outside any window is dropped
-and counted in RPC_LATE. A transmitted burst whose window took no word repeats
-the last word taken and counts one in RPC_MISS. A word with rpc_lane of LANES
-or more is dropped and counted in BAD_RPC. A word at the deadline reaches the
-output register five cycles later, as its first MAC chip. Before alignment
-words are ignored. After rst_n the lane's word is zero.
-
-8 Gain Table
-============
-
-Each lane has 64 entries, each with an 8-bit RPC gain and an 8-bit DRCLock
-gain. A write to an entry is held in the lane's pending register and
-committed at the opening of the lane's next RPC window, or within 4 cycles
-while the time base is unaligned. Every chip of a burst therefore uses one
-set of gains. A write to a lane that already has one pending waits, with
-pready low, until the first is committed. A read of an entry that has a
-pending write returns the pending value. The table is not reset: software
-writes every entry before it enables the lane.
-
-9 Registers
-===========
-
-The APB3 slave decodes paddr[15:0]. Accesses are 32 bits wide. Every access
-except to ID crosses to the core clock, so pready is low for a few cycles of
-both clocks. An access to an unmapped address completes with PSLVERR, reads
-zero and writes nothing. While the core is in reset, accesses to core
-registers complete at once with PSLVERR.
-
-The global registers are listed below.
-
-=======  ===========  ======  ====================================================
-Address  Name         Access  Contents
-=======  ===========  ======  ====================================================
-0x0000   ID           R       0x464C_0000 + LANES, answered in the pclk domain
-0x0004   STATUS       R       bit 0 ALIGNED
-0x0008   SYNC_MISS    R/W1C   off-boundary cb_sync pulses
-0x000C   BAD_LANE     R/W1C   beats with cb_tdest of LANES or more
-0x0010   BAD_RPC      R/W1C   RPC words with rpc_lane of LANES or more
-0x0014   PILOT_LEVEL  R/W     bits 10:0, unsigned pilot amplitude, reset 512
-=======  ===========  ======  ====================================================
-
-The registers of lane k start at 0x1000 + 0x200 x k.
-
-======  ===========  ======  =====================================================
-Offset  Name         Access  Contents
-======  ===========  ======  =====================================================
-0x000   LANE_CTRL    R/W     bit 0 ENABLE, bits 24:16 PN offset, reset 0
-0x004   LANE_STATUS  R       bit 0 LOCKED, bit 1 ON (transmitting), bits 13:8
-                             free pages
-0x008   DROP_COUNT   R/W1C   dropped beats of this lane
-0x00C   RPC_LATE     R/W1C   RPC words outside the window
-0x010   RPC_MISS     R/W1C   bursts without a new RPC word
-0x100   GAIN[0..63]  R/W     at 0x100 + 4 x i, bits 7:0 RPC gain, bits 15:8
-                             DRCLock gain, not reset
-======  ===========  ======  =====================================================
-
-Counters are 16 bits wide and stop at 0xFFFF. A write of any value clears a
-counter (W1C here means write to clear). When a clear and an increment come in
-the same cycle, the clear wins and the increment is lost.
-
-10 Pass-Through
-===============
-
-samp_in[159:0] is carried to samp_out[159:0] through exactly two register
-stages of clk, without reset, so samp_out in cycle t + 2 equals samp_in in
-cycle t.
-
-11 Ports
-========
-
-The ports are grouped by interface. Budgets are external delays against the
-mean clock arrival at the port registers.
-
-======================  =================================================  =====  ==================
-Interface               Ports                                              Edge   Budget, base / B
-======================  =================================================  =====  ==================
-Coded bits              cb_tvalid, cb_tready, cb_tdata[63:0], cb_tlast,    north  4.4 ns
-                        cb_tdest[3:0], cb_tid[1:0], cb_tuser[1:0]
-Scheduler side band     cb_credit_valid, cb_credit_lane[3:0],              north  4.4 ns
-                        cb_credit_pages[5:0], cb_sync
-RPC and DRCLock         rpc_valid, rpc_lane[3:0], rpc_data[127:0]          north  4.4 ns
-APB3                    pclk, presetn, psel, penable, pwrite, paddr[15:0], north  8 ns of pclk
-                        pwdata[31:0], prdata[31:0], pready, pslverr
-Chip output             chip_data[24 x LANES - 1:0], chip_strobe           south  3.9 / 5.33 ns
-Pass-through in         samp_in[159:0]                                     west   3.9 / 4.85 ns
-Pass-through out        samp_out[159:0]                                    east   3.9 / 4.85 ns
-Core                    clk, rst_n                                         north  none
-Scan                    scan_en, scan_mode, scan_in[7:0], scan_out[7:0]    west,  30% of the period
-                                                                           east
-======================  =================================================  =====  ==================
-
-12 Units and Internal Interfaces
-================================
-
-12.1 Units
-----------
 
 The design is built from the units below. Each is one module in one file of
 rtl/.
@@ -470,9 +110,10 @@ rtl/.
 ==============  ==========  ================================================  ===========
 Unit            Instances   Function                                          Region
 ==============  ==========  ================================================  ===========
-flm             1           top level, parameter LANES                        
+flm             1           top level, parameter LANES
 flm_ingress     1           AXI4-Stream port register and skid buffer, beat   north strip
-                            steering, epoch tag, credit return merge, BAD_LANE
+                            steering, epoch tag, credit return merge,
+                            BAD_LANE
 flm_rpc_port    1           RPC port register (stage 0), BAD_RPC              north strip
 flm_apb         1           APB3 slave, request and acknowledge crossing,     north strip
                             configuration bus, global registers
@@ -494,8 +135,8 @@ flm_sync        several     two-stage synchronizer                            lo
 flm_reset_sync  2           reset synchronizer with scan bypass               local
 ==============  ==========  ================================================  ===========
 
-12.2 Time bus
--------------
+3.2 Time bus
+------------
 
 flm_timebase drives the global time registers tb_aligned, tb_slot[3:0],
 tb_chip[10:0], tb_phase[6:0] and tb_epoch. tb_epoch toggles at the end of
@@ -504,8 +145,8 @@ the same five signals delayed by exactly k cycles (lt_aligned, lt_slot,
 lt_chip, lt_phase, lt_epoch), from a register chain in flm_timebase. Lane 0's
 copy is the global time itself.
 
-12.3 Beat bus and credits
--------------------------
+3.3 Beat bus and credits
+------------------------
 
 flm_ingress broadcasts taken beats to all lanes on registered signals
 beat_valid, beat_lane[3:0], beat_interlace[1:0], beat_kind[1:0], beat_last,
@@ -519,14 +160,14 @@ Each lane drives credit_valid and credit_pages[6:0] for one cycle for every
 group of pages it frees or returns. flm_ingress adds them into a counter per
 lane and sends at most 32 pages per return, taking the lanes in turn.
 
-12.4 RPC bus
-------------
+3.4 RPC bus
+-----------
 
 flm_rpc_port registers rpc_valid, rpc_lane and rpc_data (stage 0) and
 broadcasts rpc_q_valid, rpc_q_lane[3:0] and rpc_q_data[127:0] to every lane.
 
-12.5 Configuration bus
-----------------------
+3.5 Configuration bus
+---------------------
 
 The core side of flm_apb drives cfg_valid, cfg_write, cfg_addr[15:0] and
 cfg_wdata[31:0]. cfg_valid rises with a request, stays high until the cycle
@@ -539,12 +180,13 @@ flm_apb, which also decodes unmapped addresses. flm_apb drives pilot_level[10:0]
 to every lane and collects the pulses sync_miss_pulse, bad_lane_pulse and
 bad_rpc_pulse.
 
-12.6 Inside a lane
-------------------
+3.6 Inside a lane
+-----------------
 
-The lane's local time reads (s, c, p) in the cycles named below. Lane k's chip
-register (stage 4) loads chip m at the end of local cycle (m, 83). flm_outstage
-loads lane k's output register when the global time reads phase k.
+The lane's local time (Invermere-FLM Interface, section 2) reads (s, c, p)
+in the cycles named below. Lane k's chip register (stage 4) loads chip m at
+the end of local cycle (m, 83). flm_outstage loads lane k's output register
+when the global time reads phase k.
 
 The MAC pipeline of chip m of a burst is as follows.
 
@@ -590,8 +232,8 @@ macro on the rising edge, read data leaves it after the falling edge, and
 flm_sram registers it on the next rising edge, so read data is valid two
 cycles after the store presents the address. Reads take priority over writes.
 
-12.7 Module ports
------------------
+3.7 Module ports
+----------------
 
 The lane and store interfaces are fixed as follows, so that the units can be
 written side by side.
@@ -647,8 +289,8 @@ flm_sram        clk, csb, web, addr[8:0], wdata[31:0],           sky130_sram_2kb
                 rdata[31:0]                                      (u_macro) and its read register
 ==============  ===============================================  ================================
 
-12.8 Coding rules
------------------
+3.8 Coding rules
+----------------
 
 The RTL is Verilog-2005, one module per file and one statement per line. It
 holds no system task, initial block, latch, tri-state or tool switch. Every
@@ -660,8 +302,8 @@ at most one level of clock gating. Every register-to-register path is kept
 within about six full-adder levels, which take about 1.2 ns each at
 ss_100C_1v60.
 
-13 Floorplan
-============
+4 Floorplan
+===========
 
 The block is one flat level on a 2:1 outline. Two rows of SRAM macros run
 across its width, and the lane logic lies in a spine between them. The ports
@@ -670,10 +312,10 @@ chip output leaves on the south edge. Signals use met1 to met4, and the
 supplies use met4 and met5. The SRAM's obstructions cover met1 to met4 over
 nearly its whole area, so every signal between the north strip, the spine
 and the south strip passes through a channel between two macros. The figures
-below are for LANES = 8, which the first synthesis set (section 16.1).
+below are for LANES = 8, which the first synthesis set (section 7.1).
 
-13.1 Outline
-------------
+4.1 Outline
+-----------
 
 The core is sized for 55% starting utilization,
 
@@ -712,8 +354,8 @@ Die area                   6.099 mm2            7.607 mm2, over the
                                                 limit
 =========================  ===================  ===================
 
-13.2 Regions
-------------
+4.2 Regions
+-----------
 
 The core is divided into five regions, stacked from north to south. The
 spine takes the height that remains, 1,738.08 - 150 - 2 x 416.54 - 240 =
@@ -738,10 +380,10 @@ synthesis fills about 56% of the spine, or 43% of the spine and the open
 parts of the channels together. The strips hold only the units listed for
 them. Lane logic is kept out of the strips by placement regions, because
 every lane cell placed in a strip adds its nets to the crossings of section
-13.4.
+4.4.
 
-13.3 Macros
------------
+4.3 Macros
+----------
 
 The macros stand in columns, numbered 0 to LANES/2 - 1 from west to east.
 Column c holds the SRAM of lane 2c in the north row and that of lane 2c + 1
@@ -749,7 +391,7 @@ in the south row. A lane's store, mapper, MAC combiner and chip multiplexer
 are placed in the spine at its SRAM's pins, in the north half of the spine
 for the north row and in the south half for the south row. Column c starts at
 x = g + c x (683.10 + w) from the core's west edge, where g = 16.10 um is the
-end gap and w = 237.21 um the channel width of section 13.4.
+end gap and w = 237.21 um the channel width of section 4.4.
 
 In orientation R0 the SRAM's port 0 pins lie on its south long edge and on
 its west short edge (addr0[8:2], csb0, web0, clk0). The port 1 pins lie on
@@ -773,8 +415,8 @@ edges of the end macros. They must be at least 15 um wide, for the tie cells
 of port 1 and for tap cells, and are set to 16.10 um (35 sites). Every macro
 has a placement halo of 1.38 um (three sites).
 
-13.4 Channels
--------------
+4.4 Channels
+------------
 
 Channel j lies between columns j - 1 and j. Its width is
 
@@ -784,7 +426,7 @@ which gives (3,476.22 - 2,732.40 - 32.20) / 3 = 237.21 um.
 
 Signals cross a macro row on met2 (0.46 um pitch) and met4 (0.92 um pitch).
 One track of each layer is lost at each macro edge. The met4 supply straps of
-section 15 fall in a channel up to ten times and cover three met4 tracks
+section 6 fall in a channel up to ten times and cover three met4 tracks
 each. The vertical capacity of one channel is as follows.
 
 =================================  ======
@@ -799,7 +441,7 @@ Usable in all                      738
 =================================  ======
 
 The north row carries every signal between the north strip and the spine.
-Counted from the internal interfaces of section 12, the crossings are as
+Counted from the internal interfaces of section 3, the crossings are as
 follows.
 
 =============  ===============================================  ========  =========
@@ -819,9 +461,9 @@ Other          clock, reset, scan_en, scan_mode, scan chain     both      about 
 Total                                                                     about 400
 =============  ===============================================  ========  =========
 
-The pin order of section 13.5 and the placement of the north strip units
+The pin order of section 4.5 and the placement of the north strip units
 spread these over the three channels as planned below. The RPC bus keeps to
-the middle channel, which bounds its stage 1 wire (section 16.3). Each line
+the middle channel, which bounds its stage 1 wire (section 7.3). Each line
 includes about five scan crossings.
 
 =======  ================================================  =========  =========
@@ -846,8 +488,8 @@ keeps cells out of them, where the crossing nets turn, while buffers from
 timing repair may still be placed there. The rest of a channel takes
 placement, chiefly the store logic at the short-edge pins of its SRAMs.
 
-13.5 Pins
----------
+4.5 Pins
+--------
 
 North and south pins are on met2 and west and east pins on met3, at least two
 tracks apart. Positions below are in die coordinates. The sides and order of
@@ -876,28 +518,28 @@ lanes of a column stand side by side in lane order from 20 um inside the
 column's west edge.
 
 A window of 500 um on the south edge is kept free of pins for the 160
-samp_out pins of revision B (section 17). It starts 10 um east of two thirds
+samp_out pins of revision B (section 8). It starts 10 um east of two thirds
 of the die width, at x = 2,334.84 um, and lies in the east third of the edge.
 A lane band that would fall in the window moves to 10 um east of it, which
 puts the bands of lanes 6 and 7 at 2,844.84 um. The 30 um of the south strip
 inside the window hold a soft placement blockage, so that revision B's output
 buffers find room without moving other cells.
 
-13.6 Pass-Through
------------------
+4.6 Pass-Through
+----------------
 
 The two samp register stages are placed in the south strip at one third and
 two thirds of the core width, 1,158.74 and 2,317.48 um from the core's west
 edge. The second stage therefore lies just west of the revision B window.
 Each of the three segments (west pin to stage 1, stage 1 to stage 2, stage 2
 to east pin) is at most 1,158.74 + 5.52 = 1,164.26 um, under 1.3 mm. At the
-largest core that LANES = 8 allows (section 16.1) the segment is 1.247 mm.
+largest core that LANES = 8 allows (section 7.1) the segment is 1.247 mm.
 
-14 Clock Tree
-=============
+5 Clock Tree
+============
 
-14.1 Core clock
----------------
+5.1 Core clock
+--------------
 
 clk enters at the middle of the north edge. A buffered trunk carries it to a
 root buffer at the centre of the core, and a balanced tree from the root
@@ -930,16 +572,16 @@ The budget leaves 0.5 ns under the limit of 4.5 ns. Ungated sinks are
 balanced to the gated ones. Skew between any two clk sinks, the SRAM clock
 pins included, is held to 0.6 ns at both corners.
 
-14.2 APB clock and shift mode
------------------------------
+5.2 APB clock and shift mode
+----------------------------
 
 pclk enters with the APB3 pins and drives only the pclk side of flm_apb in
 the north strip, a few hundred sinks. Its tree is local, is not balanced with
 clk and keeps the same 0.6 ns skew limit. In shift mode both trees run at
 40 ns and every clock gate is held open by its test input.
 
-15 Power Grid
-=============
+6 Power Grid
+============
 
 The supplies are vccd1 and vssd1. The grid is built from the layers below.
 
@@ -984,11 +626,11 @@ only, a strap drops I x R / 2 = 28 mV (1.8%), still under the limit. Sign-off
 measures the drop with the activity of the sustained workload and every SRAM
 at 4 mW.
 
-16 Sizing and Budgets
-=====================
+7 Sizing and Budgets
+====================
 
-16.1 Lane count
----------------
+7.1 Lane count
+--------------
 
 The first synthesis ran at LANES = 12 and gave 0.125 mm2 of cells per lane
 and about 0.050 mm2 for the shared units, against the 0.085 to 0.09 mm2 per
@@ -996,7 +638,7 @@ lane that was planned (run record R01 Trial Synthesis and the Lane Count).
 From 12 lanes the site's 24 sector-carriers take two blocks, and below 12
 they take three, for which eight lanes each suffice. LANES is therefore the
 largest count of 12 or more whose 55% 2:1 outline stays under 7 mm2 and whose
-north row passes the track check of section 13.4, or 8 if none does. With the
+north row passes the track check of section 4.4, or 8 if none does. With the
 cell area of the first synthesis the counts compare as follows.
 
 =====  =========  =========  ==================================================
@@ -1015,14 +657,14 @@ No count of 12 or more fits, so LANES = 8. The die reaches 7 mm2 at 1.54 mm2
 of cells, 47% above the first synthesis, so the outline holds while the RTL
 settles.
 
-16.2 Port budgets
------------------
+7.2 Port budgets
+----------------
 
 The port budgets are external delays against the mean clock arrival at the
-port registers (section 11). The time left inside the block is the period
-less 0.3 ns of uncertainty and the budget, and it covers the input or output
-buffer, the wire and the register's setup or clock-to-output. The budgets and
-the estimated use are as follows.
+port registers (Invermere-FLM Interface, section 1). The time left inside the
+block is the period less 0.3 ns of uncertainty and the budget, and it covers
+the input or output buffer, the wire and the register's setup or
+clock-to-output. The budgets and the estimated use are as follows.
 
 ==========================  ========  ==========  ==========  ==========  =============
 Interface                   Base      Revision B  Left, base  Left, B     Estimated use
@@ -1038,13 +680,13 @@ Scan, shift of 40 ns        12 ns     12 ns       27.7 ns     27.7 ns     1.5 ns
 ==========================  ========  ==========  ==========  ==========  =============
 
 The scan budgets are 30% of the period of their mode. Port registers stand
-within 150 um of their pins, except the pass-through stages of section 13.6
+within 150 um of their pins, except the pass-through stages of section 4.6
 and the cb_sync register of the time base, which has about 0.6 mm to cover
 in its 4.988 ns. The chip output registers lie in the south strip below their
 lanes, so the base layout already meets revision B's 5.33 ns.
 
-16.3 RPC path
--------------
+7.3 RPC path
+------------
 
 A stage of the core clock leaves
 
@@ -1054,7 +696,7 @@ of logic and wire after 0.3 ns of uncertainty, a setup time of about 0.50 ns,
 5% on-chip variation on the launch path and a clock-to-output of about
 0.75 ns. The setup and clock-to-output figures are those of the scan
 flip-flop at ss_100C_1v60 with slow input slews. A full adder level costs
-about 1.2 ns there. The stages of section 12.6 are budgeted as follows.
+about 1.2 ns there. The stages of section 3.6 are budgeted as follows.
 
 =====  =========================================================  ========  ======
 Stage  Logic and wire ahead of the register                       Estimate  Spare
@@ -1075,8 +717,8 @@ stay short because the RPC bus enters next to the middle of the north edge
 and crosses in the middle channel, and because each lane's chip pins lie
 below its column.
 
-16.4 SRAM read path
--------------------
+7.4 SRAM read path
+------------------
 
 The SRAM registers its inputs on the rising edge of clk, and its read data
 leaves after the falling edge. The read register stands at the dout0 pins and
@@ -1103,14 +745,14 @@ The address, data and control inputs of the macro have a full period. The
 macro's 0.04 ns slew limit on its address and mask pins is met by no cell and
 is listed as a macro pin exception with that reason.
 
-17 Revision B
-=============
+8 Revision B
+============
 
 Revision B moves the demodulators below the block. It is applied by a script
 to the signed-off routed database of the base layout, and the RTL, outline,
 macros and all other pins stay as they are. The script does the following:
 
-* moves samp_out[159:0] from the east edge into the window of section 13.5,
+* moves samp_out[159:0] from the east edge into the window of section 4.5,
   at 3.12 um pitch on met2
 * removes the routes and repeaters from the second pass-through stage to the
   old pins, and buffers and routes those nets to the new pins

@@ -52,10 +52,10 @@ registers are descriptors, the page table and the write buffer.
 2 Lane count
 ============
 
-The sizing rule of the specification (section 16.1) takes the largest lane
-count of 12 or more whose 2:1 outline at 55% starting utilization stays under
-7 mm2, or 8 if none does, since below 12 lanes the site's 24 sector-carriers
-take three blocks of eight. Shared units are about 0.05 mm2.
+The sizing rule (Invermere-FLM Specification, section 7.1) takes the largest
+lane count of 12 or more whose 2:1 outline at 55% starting utilization stays
+under 7 mm2, or 8 if none does, since below 12 lanes the site's 24
+sector-carriers take three blocks of eight. Shared units are about 0.05 mm2.
 
 ======  ==============  ==============  ==============  =========
 LANES   Cells, mm2      Macros, mm2     Core at 55%     Fits
