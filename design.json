@@ -51,7 +51,10 @@
       "+test=registers"
     ]
   },
-  "spec": "doc/plan.rst",
+  "spec": [
+    "doc/plan.rst",
+    "doc/interface.rst"
+  ],
   "model": "model/flm_model.sv",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8"
