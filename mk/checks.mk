@@ -20,7 +20,7 @@ SCAN_DIR := $(CHECKS_DIR)/scan
 
 # netlist, folder
 define scan_run
-	$(SCAN_SIM) $(SRAM_MODEL) $(1) scripts/scan_shift_tb.sv +flush=4000 > $(2)/scan.log 2>&1 || true
+	timeout 900 $(SCAN_SIM) $(SRAM_MODEL) $(1) scripts/scan_shift_tb.sv +flush=4000 > $(2)/scan.log 2>&1 || true
 	grep -v 'warning' $(2)/scan.log
 endef
 
@@ -84,7 +84,7 @@ FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 
 define four_state_run
 	mkdir -p $(2)
-	$(FOUR_STATE_SIM) $(1) $(SRAM_MODEL) $(GATE_MODEL) scripts/four_state_tb.sv > $(2)/four_state.log 2>&1 || true
+	timeout 300 $(FOUR_STATE_SIM) $(1) $(SRAM_MODEL) $(GATE_MODEL) scripts/four_state_tb.sv > $(2)/four_state.log 2>&1 || true
 	grep -v 'warning' $(2)/four_state.log
 endef
 
