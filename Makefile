@@ -156,3 +156,25 @@ ci-flow: $(FLOW_DIR)/5_route.odb check-floorplan early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(MACRO_DIR) $(STAMPS) $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Project checks, protocol models, continuous integration and sign-off
+# ------------------------------------------------------------------------------
+include mk/checks.mk
+
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model function ci signoff
+
+# The Murphi models run outside CI, about four minutes together.
+model:
+	$(MAKE) -C model/murphi
+
+function:
+	$(SIGNOFF) run signoff/flm.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
+
+ci: ci-flow final check-equiv check-revb-window function
+
+signoff: final checks
+	$(SIGNOFF) run signoff/flm.toml -j $(SIGNOFF_JOBS)
