@@ -13,13 +13,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Settings
 # ------------------------------------------------------------------------------
 # Strong cells and clusters of 30 registers keep the tree shallow: the
-# insertion budget is 4.0 ns at the slow corner over a 3.5 mm die. A skew
-# limit of 0 asks for no skew on purpose; a bound above it let the builder
-# trade about 1 ns of extra insertion for timing.
+# insertion budget is 4.0 ns at the slow corner over a 3.5 mm die. Without a
+# skew bound the branches behind the clock gates came out about 1 ns late. A
+# bound of 0.45 ns cut that by a quarter on the same placement, and tighter
+# bounds of 0.3 and 0.2 ns made it worse again.
 set tree_cells   {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set root_cell    sky130_fd_sc_hd__clkbuf_16
 set cluster_size 30
-set max_skew     0
+set max_skew     0.45
 set hold_margin  0.05
 
 # Sign-off holds register clock pins to 150 ps at the typical corner, about

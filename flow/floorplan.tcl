@@ -76,8 +76,8 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 # ------------------------------------------------------------------------------
 # Macro rows
 # ------------------------------------------------------------------------------
-# Lanes 0 to LANES/2-1 form the north row, the rest the south row, each in
-# lane order from west to east.
+# Column c holds lane 2c in the north row and lane 2c+1 in the south row, so
+# that the chip pins below the columns come out in lane order.
 proc lane_of {inst} {
     if {![regexp {lane\D*(\d+)} [$inst getName] -> lane]} {
         error "no lane number in macro [$inst getName]"
@@ -124,8 +124,8 @@ for {set column 0} {$column < $per_row} {incr column} {
 
 foreach inst $macros {
     set lane [lane_of $inst]
-    set row    [expr {$lane < $per_row ? "north" : "south"}]
-    set column [expr {$lane % $per_row}]
+    set row    [expr {$lane % 2 == 0 ? "north" : "south"}]
+    set column [expr {$lane / 2}]
     set east   [faces_east $column $per_row]
     if {$row eq "north"} {
         set orient [expr {$east ? "MY" : "R0"}]
@@ -218,7 +218,7 @@ for {set column 0} {$column < $per_row} {incr column} {
         set low  [expr {$window_high + 10}]
         set high [expr {$low + 2 * $lane_band + 10}]
     }
-    foreach lane [list $column [expr {$column + $per_row}]] {
+    foreach lane [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
         if {$lane >= $lanes} continue
         set names {}
         for {set bit 0} {$bit < 24} {incr bit} { lappend names "chip_data\[[expr {24 * $lane + $bit}]\]" }
