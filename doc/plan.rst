@@ -280,7 +280,7 @@ The wrappers are listed below.
 ==============  ===============================================  ================================
 Wrapper         Ports                                            Contents
 ==============  ===============================================  ================================
-flm_clkgate     clk, enable, test_enable, gated_clk              sky130_fd_sc_hd__sdlclkp_4
+flm_clkgate     clk, enable, test_enable, gated_clk              sky130_fd_sc_hd__sdlclkp_2
                                                                  (u_cell)
 flm_sync        clk, rst_n, d[WIDTH-1:0], q[WIDTH-1:0]           two flip-flops per bit
 flm_reset_sync  clk, rst_n_in, scan_mode, rst_n_out              two flip-flops, bypassed by

@@ -3,7 +3,7 @@
 // Simulation model of the scan clock gate cell
 // ============================================================================
 
-module sky130_fd_sc_hd__sdlclkp_4 (
+module sky130_fd_sc_hd__sdlclkp_2 (
     output wire GCLK,
     input  wire SCE,
     input  wire GATE,
