@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 include = "signoff/flm.limits.toml"
 design  = "design.json"
+patience = 4
 
 [vars]
 synth_netlist = "build/synth/flm.v"
