@@ -183,6 +183,13 @@ proc drive_port {name net} {
         set driver [net_driver $old]
         if {$driver ne ""} { remove_unused_tie [$driver getInst] }
     }
+
+    # A tie net that still holds other constant loads keeps the port's name,
+    # which a written netlist would take for the port itself.
+    set held [$block findNet $name]
+    if {$held ne "NULL" && ![llength [$held getBTerms]]} {
+        $held rename [string map {"\\[" _ "\\]" "" "[" _ "]" ""} $name]_held
+    }
     $bterm connect $net
 }
 
