@@ -758,11 +758,20 @@ module flm_tb;
     note($sformatf("LANES = %0d", lanes));
   endtask
 
-  // Every gain of every lane, random, before alignment
+  // Every gain of every lane before alignment. The workload run writes a
+  // fixed scrambled pattern and every other run its complement, so each bit
+  // of every entry is checked at 0 and at 1.
+  function automatic bit [15:0] gain_pattern(int k, int i);
+    bit [15:0] value;
+    value = 16'((k * 64 + i + 1) * 16'h9E37);
+    value = value ^ (value >> 7) ^ 16'(16'hA5C3 * (i + 3));
+    return (test_name == "workload") ? value : ~value;
+  endfunction
+
   task automatic write_all_gains();
     for (int k = 0; k < lanes; k++)
       for (int i = 0; i < 64; i++)
-        write_gain(k, i, 16'($urandom));
+        write_gain(k, i, gain_pattern(k, i));
   endtask
 
   task automatic bring_up(bit enable_all);

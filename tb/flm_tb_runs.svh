@@ -88,9 +88,25 @@
       send_packet(0, s % 4, 8, s % 2, (s - 1) % 3, 1, s % 4, 64);
 
     // Other lanes get mixed packets of up to four pages, two per interlace
+    // Their interlace 1 packets take one slot, so every lane frees pages at
+    // the slot 5 decision point.
     for (int s = 1; s <= 4; s++)
       for (int k = 1; k < lanes; k++)
-        send_random_packet(k, s % 4, 4, 2);
+        send_random_packet(k, s % 4, 4, (s == 1) ? 1 : 2);
+
+    // Every lane in turn: a gain write held pending, its read-back, and a
+    // second write that waits for the commit
+    fork
+      begin
+        longint b;
+        for (int k = 0; k < lanes; k++) begin
+          b = 5 + 2 * k;
+          if (b > 4 * last_slot + 3)
+            break;
+          pending_gain_pair(k, (7 * k + 14) % 64, b);
+        end
+      end
+    join_none
 
     // A fifth header for lane 0 waits in the scheduler for credits
     fork
@@ -107,6 +123,14 @@
       if (fifth_sent)
         fail("lane 0 fifth header went out before any credit came back");
     end
+
+    // A malformed header on every lane, taken two cycles before the lane's
+    // slot 5 decision point: its pages come back beside the freed ones
+    if (last_slot == 4)
+      for (int k = 0; k < lanes; k++) begin
+        credits[k] -= 2;
+        send_beat(k, 1, KIND_HEADER, 1'b0, header_word(2, 0, 3, 1, 0, 0), at(decision(5, k) - 2));
+      end
 
     // Lane 0's slot 1 packet ends at the slot 5 decision point and frees 8 pages
     wait_g(decision(last_slot + 1, 0) + 4 * lanes + 20);
@@ -127,6 +151,26 @@
     $display("FIGURE chip_interval_cycles %0d", strobe_interval);
     $display("FIGURE idle_slots %0d", idle);
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // A write just after lane k's window opening of burst b stays pending until
+  // the next opening; a second write to the same entry waits for that commit.
+  task automatic pending_gain_pair(int k, int entry, longint b);
+    bit [15:0] first_value;
+    bit [15:0] second_value;
+    bit [31:0] data;
+    bit error;
+    first_value = ~model.gain_read(k, entry) ^ 16'($urandom % 256);
+    second_value = ~first_value;
+    wait_g(model.lane[k].opening(b) + 30);
+    write_gain(k, entry, first_value);
+    apb_read(lane_address(k, GAIN_BASE + 16'(4 * entry)), data, error);
+    if (error || data[15:0] != first_value)
+      fail($sformatf("lane %0d read of a pending gain gave %h (error %b), expected %h", k, data[15:0], error, first_value));
+    write_gain(k, entry, second_value);
+    if (g_now() < model.lane[k].opening(b + 1))
+      fail($sformatf("lane %0d second gain write completed before the first was committed", k));
+    expect_read(lane_address(k, GAIN_BASE + 16'(4 * entry)), {16'h0, second_value}, 32'hFFFF);
   endtask
 
   // ==========================================================================
@@ -276,6 +320,22 @@
     release_before_edge(1'b0);
     first_cycle_write(lane_address(spare, GAIN_BASE + 16'h4), 32'h0000_5A3C,
                       {16'h0, model.gain_read(spare, 1)}, 32'hFFFF);
+
+    // ID read in the first cycle after presetn: the two-stage synchronizer
+    // holds the slave for one more pclk cycle than an ID read takes
+    begin
+      int id_wait;
+      apb_read(REG_ID, data, error);
+      id_wait = apb_wait_states;
+      #(1.0);
+      presetn = 1'b0;
+      #(200.0);
+      release_before_edge(1'b0);
+      apb_read(REG_ID, data, error);
+      if (error || data != 32'h464C_0000 + lanes || apb_wait_states != id_wait + 1)
+        fail($sformatf("ID read after presetn gave %h, error %b, after %0d wait states, expected %0d",
+                       data, error, apb_wait_states, id_wait + 1));
+    end
 
     // Chips go on being checked through the first slot
     wait_g(slot_start(1) + 140000);
@@ -620,6 +680,19 @@
     check_free_pages();
   endtask
 
+  // For every lane transmitting on the interlace, a terminate with the wrong
+  // tag, one that matches, and a repeat
+  task automatic send_tag_terminates(int interlace);
+    int tag;
+    for (int k = 0; k < lanes; k++)
+      if (model.lane[k].transmitting[interlace] != null) begin
+        tag = model.lane[k].transmitting[interlace].tag;
+        send_beat(k, interlace, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag ^ 1)});
+        send_beat(k, interlace, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag)});
+        send_beat(k, interlace, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag)});
+      end
+  endtask
+
   // ==========================================================================
   // errors: beats that cannot be stored
   // ==========================================================================
@@ -630,10 +703,16 @@
     align_now();
     plan_burst_words(0, 11, 30);
 
-    // Normal traffic on every lane for slots 1 and 2
+    // Normal traffic on every lane for slots 1 and 2, then a header on
+    // interlace 0 with the other tag, which must leave interlace 1's alone
     for (int k = 0; k < lanes; k++)
       for (int s = 1; s <= 2; s++)
         send_random_packet(k, s % 4, 5, 2);
+    wait_stream_empty();
+    for (int k = 0; k < lanes; k++) begin
+      next_tag[k][0] = 1 - model.lane[k].waiting[1].tag;
+      send_random_packet(k, 0, 2, 1);
+    end
     wait_stream_empty();
 
     // Bad lanes
@@ -671,20 +750,16 @@
 
     // During slot 1: a terminate with the wrong tag, one that matches, and a repeat
     wait_g(slot_start(1) + 5000);
-    for (int k = 0; k < lanes; k++)
-      if (model.lane[k].transmitting[1] != null) begin
-        int tag;
-        tag = model.lane[k].transmitting[1].tag;
-        send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag ^ 1)});
-        if (k % 2 == 0) begin
-          send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag)});
-          send_beat(k, 1, KIND_TERMINATE, 1'b0, {63'h0, 1'(tag)});
-        end
-      end
+    send_tag_terminates(1);
     wait_stream_empty();
     wait_cycles(4 * lanes + 60);
     check_counters();
     check_free_pages();
+
+    // The same on interlace 2 once slot 2 is decided
+    wait_g(decision(2, lanes - 1) + 100);
+    send_tag_terminates(2);
+    wait_stream_empty();
 
     wait_g(slot_start(2) + CHIP_CYCLES * 2);
     check_credits_home();
@@ -760,6 +835,7 @@
     longint clear_end;
     longint stop_cycle;
     bit [15:0] unmapped[$];
+    bit [15:0] unmapped_offsets[$];
 
     watchdog_ns = 4.0e6;
     for (int k = 0; k < MAX_LANES; k++)
@@ -801,6 +877,7 @@
                  16'h3000, 16'h8000, 16'hFFFC};
     unmapped.push_back(lane_address(lanes, LANE_CTRL));
     unmapped.push_back(lane_address(lanes, GAIN_BASE));
+    unmapped_offsets = '{16'h0014, 16'h0080, 16'h00FC};
     foreach (unmapped[n]) begin
       apb_write(unmapped[n], 32'hFFFF_FFFF, error);
       if (!error)
@@ -813,6 +890,21 @@
       expect_read(lane_address(k, LANE_CTRL), lane_ctrl_value[k], 32'h01FF_0001);
     expect_read(REG_PILOT_LEVEL, 32'd300, 32'h7FF);
     expect_read(lane_address(0, GAIN_BASE), {16'h0, model.gain_read(0, 0)}, 32'hFFFF);
+
+    // Unmapped offsets of every lane, each followed at once by mapped
+    // accesses to another lane and to a global register
+    for (int k = 0; k < lanes; k++)
+      foreach (unmapped_offsets[n]) begin
+        apb_write(lane_address(k, unmapped_offsets[n]), 32'hFFFF_FFFF, error);
+        if (!error)
+          fail($sformatf("write to unmapped lane %0d offset %h without PSLVERR", k, unmapped_offsets[n]));
+        expect_read(lane_address((k + 1) % lanes, LANE_CTRL), lane_ctrl_value[(k + 1) % lanes], 32'h01FF_0001);
+        apb_read(lane_address(k, unmapped_offsets[n]), data, error);
+        if (!error || data != 0)
+          fail($sformatf("read of unmapped lane %0d offset %h gave %h, PSLVERR %b", k, unmapped_offsets[n], data, error));
+        expect_read(REG_PILOT_LEVEL, 32'd300, 32'h7FF);
+        expect_read(lane_address((k + lanes - 1) % lanes, DROP_COUNT), 32'(model.lane[(k + lanes - 1) % lanes].drop_count));
+      end
 
     // Align, then raise every counter
     align_now();
