@@ -1,0 +1,45 @@
+.. ============================================================================
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ============================================================================
+
+=========
+Run Table
+=========
+
+Every layout run of the full-size design is listed below, newest last.
+Slack is at ss_100C_1v60 (setup) and the worse of ss_100C_1v60 and
+ff_n40C_1v95 (hold), with 5% OCV, from the flow's own timer on extracted
+wires unless the stage says otherwise. Overflow is the global router's count
+against its reduced capacity. DRC is the detailed router's count. Area is the
+die.
+
+=====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
+Run    Commit      Stage        WNS         TNS         Hold        Overflow     DRC    Area        Record
+=====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
+R01    a8ade4f     synthesis    n/a         n/a         n/a         n/a          n/a    n/a         r01_trial_synthesis
+R02    99fdcd8     GDS          +0.115 ns   0           +0.109 ns   42,164       0      6.118 mm2   r02_first_layout
+R03    99fdcd8     clock tree   +0.40 ns    0           +0.13 ns    n/a          n/a    6.118 mm2   r03_clock_skew_bound
+R04a   4b80aca     GDS          +0.134 ns   0           +0.088 ns   35,930       0      6.118 mm2   r04_lane_order
+R04b   6c0fea5     GDS          -0.765 ns   -11.844 ns  +0.075 ns   not read     0      6.118 mm2   r04_lane_order
+R04c   ff28ddf     GDS          +0.134 ns   0           +0.088 ns   35,930       0      6.118 mm2   r04_lane_order
+R05    9f92117     GDS          +0.192 ns   0           +0.096 ns   not read     0      6.118 mm2   r05_scan_port_net
+R06    9f92117+    GDS          +0.033 ns   0           +0.100 ns   not read     0      6.118 mm2   r06_clock_gate_clones
+=====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
+
+R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
+skew bound that was kept. R06 ran on an uncommitted change of the tree
+settings, which was rejected.
+
+The sign-off runs are listed below.
+
+=====  ==========  ========  ==============================================  =====================
+Run    Layout      Checks    Verdict                                         Record
+=====  ==========  ========  ==============================================  =====================
+S01    R02         all but   FAIL on structure (unread APB inputs, since     s01_first_signoff
+                   function  allowed with reasons), every other check PASS
+F01    R02 RTL     lock,     FAIL on mutants, 23 of 30 caught over all       s01_first_signoff
+                   design,   modules, 17 of 20 in control logic
+                   bench,
+                   mutants
+=====  ==========  ========  ==============================================  =====================
