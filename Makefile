@@ -178,3 +178,7 @@ ci: ci-flow final check-equiv check-revb-window function
 
 signoff: final checks
 	$(SIGNOFF) run signoff/flm.toml -j $(SIGNOFF_JOBS)
+
+# Setup slack of each RPC pipeline stage at the slow corner
+rpc-stages: $(FLOW_DIR)/6_final.odb
+	STAGE_DEF=$(FLOW_DIR)/6_final.def STAGE_SPEF=$(FLOW_DIR)/6_final.ss.spef $(OPENROAD_RUN) scripts/rpc_stages.tcl

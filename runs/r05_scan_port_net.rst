@@ -38,3 +38,23 @@ latest sinks are a lane's RPC register, behind one clock gate that drives
 up. The detailed route ended with no violation.
 
 This layout is the one that the whole sign-off S02 judged.
+
+2 RPC stages
+============
+
+``make rpc-stages`` reports the worst setup slack into each stage of the RPC
+path on this layout, at ss_100C_1v60 with the extracted wires and 5% OCV.
+
+=====  ==========================  ==========  ===========
+Stage  Register                    Registers   Worst slack
+=====  ==========================  ==========  ===========
+1      lane RPC register           1,024       +3.111 ns
+2      sum stage A                 1,712       +0.292 ns
+3      sum stage B                 464         +0.852 ns
+4      lane chip register          192         +0.192 ns
+5      output register             192         +6.391 ns
+=====  ==========================  ==========  ===========
+
+Stage 4 holds the block's worst setup path. Stage 1 carries the RPC word up
+to 2.7 mm from the north strip and stage 5 the chip to the south strip, and
+both keep over 3 ns.
