@@ -163,7 +163,7 @@ clean:
 include mk/checks.mk
 
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: model function ci signoff
 
