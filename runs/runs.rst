@@ -42,4 +42,7 @@ F01    R02 RTL     lock,     FAIL on mutants, 23 of 30 caught over all       s01
                    design,   modules, 17 of 20 in control logic
                    bench,
                    mutants
+F02    b158a81     mutants   pass, 29 of 30 over all modules and 17 of 20    s01_first_signoff
+       bench                 in control logic, after the bench reached
+                             every lane
 =====  ==========  ========  ==============================================  =====================
