@@ -45,3 +45,38 @@ of a gain entry is the fix that remains to be tried in the RTL.
 
 The mutants check of this run used the bench of commit ``9f92117``. The bench
 of commit ``b158a81`` reaches every lane and passes it (run F02).
+
+3 Report excerpt
+================
+
+The command printed these lines for the checks that had finished.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  bench        12 of 12 items passed, 312 s
+    PASS  coverage     3 of 3 items passed, 439 s
+    PASS  crossings    8 of 8 items passed, 456 s
+    PASS  antenna      1 of 1 items passed, 646 s
+    PASS  equiv        6 of 6 items passed, 648 s
+    PASS  placement    4 of 4 items passed, 1049 s
+    PASS  grid         7 of 7 items passed, 1278 s
+    PASS  parasitics   3 of 3 items passed, 1543 s
+    PASS  electrical   19 of 19 items passed, 1543 s
+    PASS  slack        45 of 45 items passed, 1553 s
+    PASS  corners      12 of 12 items passed, 1567 s
+    PASS  lvs          10 of 10 items passed, 3308 s
+    PASS  exceptions   3 of 3 items passed, 3402 s
+    PASS  constrained  19 of 19 items passed, 3405 s
+    FAIL  clocks       15 of 16 items passed, 3405 s
+    PASS  sdc          23 of 23 items passed, 3409 s
+    PASS  power        4 of 4 items passed, 3828 s
+    PASS  macros       7 of 7 items passed, 3839 s
+    PASS  rtl          6 of 6 items passed, 3883 s
+    PASS  gatesim      16 of 16 items passed, 4117 s
+    PASS  ir           2 of 2 items passed, 4166 s
+    PASS  routing      6 of 6 items passed, 4809 s
+            fail port_skew/func/ss_100C_1v60/clk: 0.56851 ns (at most 0.5), g_lane[2].u_lane.u_mac.rpc_bits[94]$_DFF_PN0_/CLK at 5.483, mean 4.914; 1 of 7
