@@ -130,13 +130,15 @@ protocol. The findings are covered as follows.
 
 * Covered by testbench runs and the models: DR-2 to DR-7, DR-10 and DR-15 to
   DR-17, and DR-1 in function.
-* Covered by the flow and its records: DR-1 and DR-13 by the placed setup
-  report, DR-8 by the channel usage report of the global route, DR-9 and
-  DR-18 by run record R01 and the floorplan check in CI, and DR-11 by the
-  floorplan check in CI.
+* Covered by the flow and its records: DR-1 and DR-13 by the RPC stage
+  report of the routed layout (run record R05), DR-8 by the channel usage
+  report of the global route, DR-9 and DR-18 by run record R01 and the
+  floorplan check in CI, DR-11 by the floorplan check in CI, and DR-14 by
+  the clock check on the routed layout, which still fails (run records R04
+  to R06).
 * Not yet covered: DR-12, because revision B's constraints and sign-off
-  configuration do not exist yet, and DR-14, because no script yet measures
-  insertion delay and skew on the routed layout.
+  configuration do not exist yet.
 
-No testbench run, model run or layout report in the table is yet recorded as
-passing in the run records.
+Every testbench run passed in sign-off run S02, both models pass
+(``make model``), and the RPC stages keep positive setup slack in R05. The
+clock check of DR-14 misses its insertion and skew bounds (signoff/pending).
