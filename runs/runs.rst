@@ -43,8 +43,8 @@ F01    R02 RTL     lock,     FAIL on mutants, 23 of 30 caught over all       s01
                    bench,
                    mutants
 S02    R05         all       FAIL on clocks (port register skew 0.569 ns     s02_whole_signoff
-                             against 0.5 ns), DRC unfinished at this
-                             commit, every other finished check PASS
+                             against 0.5 ns) and on a stale mutants row,
+                             27 checks PASS, DRC and LVS clean
 F02    b158a81     mutants   pass, 29 of 30 over all modules and 17 of 20    s01_first_signoff
        bench                 in control logic, after the bench reached
                              every lane

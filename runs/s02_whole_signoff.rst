@@ -25,13 +25,15 @@ gatesim        pass     16 of 16, synthesized and final netlists, random starts
 equiv, rtl     pass     scan_en held at 0, scan outputs not compared
 structure      pass     the unread APB inputs listed with their reasons
 crossings      pass     every scheme as listed
-slack          pass     45 of 45 items, both modes, three corners
+slack          pass     setup +0.247 ns at ss, hold +0.092 ns at ff, both modes
 clocks         fail     port_skew at ss in func: the lane RPC register at 5.48 ns
                         against a mean of 4.91 ns, 0.569 ns over the 0.5 ns bound
 electrical     pass     19 of 19
 lvs            pass     the SRAMs as black boxes
-ir, power      pass     static drop well under 3% on each rail
-drc            open     the deck had not finished when these results were committed
+ir, power      pass     0.93 mV (0.05%) on each rail at 174.8 mW
+mutants        fail     29 of 30 and 17 of 20 caught, failed only on the stale
+                        pending row flm:mutants, since removed
+drc            pass     no marker (S01's layout had four of ct.1_b)
 =============  =======  ===========================================================
 
 2 Causes
@@ -43,13 +45,14 @@ RPC register has three buffer levels behind it in this layout. R04c's layout
 passed the same clocks check in S01. Splitting that gate into groups the size
 of a gain entry is the fix that remains to be tried in the RTL.
 
-The mutants check of this run used the bench of commit ``9f92117``. The bench
-of commit ``b158a81`` reaches every lane and passes it (run F02).
+The mutants check compiled the bench after commit ``b158a81`` had extended it
+to every lane, and caught enough mutants, so the pending row that listed the
+earlier miss failed as stale. The row is removed.
 
 3 Report excerpt
 ================
 
-The command printed these lines for the checks that had finished.
+The command printed these lines.
 
 .. code-block:: text
 
@@ -80,3 +83,7 @@ The command printed these lines for the checks that had finished.
     PASS  ir           2 of 2 items passed, 4166 s
     PASS  routing      6 of 6 items passed, 4809 s
             fail port_skew/func/ss_100C_1v60/clk: 0.56851 ns (at most 0.5), g_lane[2].u_lane.u_mac.rpc_bits[94]$_DFF_PN0_/CLK at 5.483, mean 4.914; 1 of 7
+    FAIL  mutants      2 of 3 items passed, 6097 s
+    PASS  drc          3 of 3 items passed, 6475 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL flm (not signed off): 27 passed; failed: mutants, clocks; not applicable: frozen, rebuilt, levels
