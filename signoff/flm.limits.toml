@@ -91,3 +91,10 @@ max = 84
 [[goal]]
 figure = "bench_idle_slots"
 max = 0
+
+# Outline fixed at RTL freeze: 3,492.78 x 1,751.68 um at 55% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+min = 6118100
+max = 6118300
