@@ -124,19 +124,82 @@ final:     $(FLOW_DIR)/6_final.odb
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each Liberty corner, the LEF and each mode's SDC come from a session of
-# their own, so that no corner's figures leak into another's view.
-VIEWS_DIR := $(BUILD)/views
-export VIEWS_DIR := $(abspath $(VIEWS_DIR))
+# One recipe serves both revisions. Each Liberty corner, the LEF and each
+# mode's SDC come from a session of their own, so that no corner's figures
+# leak into another's view. The LEF is then held to the DEF, and the Liberty
+# ports to the layout's timer at each corner.
+VIEWS_DIR      := $(BUILD)/views
+REVB_FLOW_DIR  := $(BUILD)/revb
+REVB_VIEWS_DIR := $(BUILD)/views-revb
+REVB_FUNC_SDC  ?= constraints/flm_revb_func.sdc
+REVB_SHIFT_SDC ?= constraints/flm_revb_shift.sdc
 
-views: $(FLOW_DIR)/6_final.odb
-	mkdir -p $(VIEWS_DIR) $(LOGS)
-	FLOW_CORNERS=ss VIEW=ss    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_ss.log
-	FLOW_CORNERS=ff VIEW=ff    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_ff.log
-	FLOW_CORNERS=ss VIEW=lef   $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_lef.log
-	FLOW_CORNERS=ss VIEW=func  $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_func.log
-	FLOW_CORNERS=ss VIEW=shift $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOGS)/views_shift.log
-	cp $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.ss.spef $(FLOW_DIR)/6_final.ff.spef $(VIEWS_DIR)/
+VIEW_PORTS   := rpc_data[0]:clk cb_tvalid:clk samp_in[0]:clk psel:pclk \
+                chip_data[0]:clk samp_out[0]:clk cb_tready:clk prdata[0]:pclk
+VIEW_SLEWS   := 0.0 0.3
+VIEW_LIBS_ss := $(SLOW_LIB) $(SRAM_LIB)
+VIEW_LIBS_ff := $(FAST_LIB) $(SRAM_LIB_FAST)
+
+.PHONY: views-revb views-failure
+
+# layout folder, views folder, view, SDC
+view_run = FLOW_DIR=$(abspath $(1)) VIEWS_DIR=$(abspath $(2)) FLOW_CORNERS=$(if $(filter ff,$(3)),ff,ss) \
+    VIEW=$(3) VIEW_SDC=$(abspath $(4)) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(1)/logs/views_$(3).log
+
+# layout folder, corner, source, model, report; more settings may follow
+port_run = PORT_SOURCE=$(3) PORT_CORNER=$(2) PORT_LIST="$(VIEW_PORTS)" PORT_SLEWS="$(VIEW_SLEWS)" \
+    PORT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" PORT_LIBS="$(VIEW_LIBS_$(2))" PORT_DEF=$(1)/6_final.def \
+    PORT_SPEF=$(1)/6_final.$(2).spef PORT_MODEL=$(4) PORT_REPORT=$(5)
+
+# layout folder, views folder, corner
+define port_check
+	$(call port_run,$(1),$(3),layout,,$(1)/reports/views_ports_$(3)_layout.rpt) \
+	    timeout 900 $(PNR_RUN) scripts/port_timing.tcl > $(1)/logs/views_ports_$(3)_layout.log 2>&1
+	$(call port_run,$(1),$(3),model,$(2)/flm_$(3).lib,$(1)/reports/views_ports_$(3)_model.rpt) \
+	    PORT_REFERENCE=$(1)/reports/views_ports_$(3)_layout.rpt \
+	    timeout 900 $(PNR_RUN) scripts/port_timing.tcl 2>&1 | tee $(1)/logs/views_ports_$(3).log | grep -v '^\[\|^read '
+endef
+
+# layout folder, views folder, func SDC, shift SDC
+define views_recipe
+	rm -rf $(2) && mkdir -p $(2) $(1)/logs $(1)/reports
+	$(call view_run,$(1),$(2),ss,$(3))
+	$(call view_run,$(1),$(2),ff,$(3))
+	$(call view_run,$(1),$(2),lef,$(3))
+	$(call view_run,$(1),$(2),func,$(3))
+	$(call view_run,$(1),$(2),shift,$(4))
+	cp $(1)/6_final.gds $(2)/flm.gds
+	cp $(1)/6_final.v $(2)/flm.v
+	cp $(1)/6_final.ss.spef $(2)/flm_ss.spef
+	cp $(1)/6_final.ff.spef $(2)/flm_ff.spef
+	scripts/check_lef --lef $(2)/flm.lef --def $(1)/6_final.def --tech-lef $(TECH_LEF) \
+	    --limits signoff/flm.limits.toml | tee $(1)/reports/views_lef.rpt
+	$(call port_check,$(1),$(2),ss)
+	$(call port_check,$(1),$(2),ff)
+endef
+
+views: $(FLOW_DIR)/6_final.odb constraints/flm_func.sdc constraints/flm_shift.sdc
+	$(call views_recipe,$(FLOW_DIR),$(VIEWS_DIR),constraints/flm_func.sdc,constraints/flm_shift.sdc)
+
+views-revb: $(REVB_FLOW_DIR)/6_final.odb $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC)
+	$(call views_recipe,$(REVB_FLOW_DIR),$(REVB_VIEWS_DIR),$(REVB_FUNC_SDC),$(REVB_SHIFT_SDC))
+
+# An abstract with a moved pin and no met3 blockage, and a slow model whose
+# first setup and hold entries of one port are changed.
+VIEWS_FAILURE_DIR := $(BUILD)/checks/views_failure
+
+views-failure: views
+	rm -rf $(VIEWS_FAILURE_DIR) && mkdir -p $(VIEWS_FAILURE_DIR)
+	! scripts/check_lef --lef tests/cases/views_abstract_bad.lef --def tests/cases/views_abstract.def \
+	    --tech-lef $(TECH_LEF) --limits signoff/flm.limits.toml > $(VIEWS_FAILURE_DIR)/lef.log
+	grep -q '^FAIL pin scan_in\[0\] has other shapes' $(VIEWS_FAILURE_DIR)/lef.log
+	grep -q '^FAIL the LEF does not block the signal wiring on met3' $(VIEWS_FAILURE_DIR)/lef.log
+	sed -f tests/cases/views_port_edit.sed $(VIEWS_DIR)/flm_ss.lib > $(VIEWS_FAILURE_DIR)/flm_ss.lib
+	! $(call port_run,$(FLOW_DIR),ss,model,$(VIEWS_FAILURE_DIR)/flm_ss.lib,$(VIEWS_FAILURE_DIR)/ports_model.rpt) \
+	    PORT_REFERENCE=$(FLOW_DIR)/reports/views_ports_ss_layout.rpt \
+	    timeout 900 $(PNR_RUN) scripts/port_timing.tcl > $(VIEWS_FAILURE_DIR)/ports.log 2>&1
+	grep -q '^FAIL rpc_data\[0\] setup 0.0 ' $(VIEWS_FAILURE_DIR)/ports.log
+	grep -q '^FAIL rpc_data\[0\] hold 0.0 ' $(VIEWS_FAILURE_DIR)/ports.log
 
 # ------------------------------------------------------------------------------
 # Checks

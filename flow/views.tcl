@@ -1,36 +1,74 @@
 # ------------------------------------------------------------------------------
 # views.tcl : hand-off views, one kind or corner a session
 # ------------------------------------------------------------------------------
-# VIEW is ss or ff (Liberty of that corner), lef, func or shift (SDC).
+# VIEW is ss or ff (Liberty of that corner, from the functional SDC), lef, or
+# the name of the mode whose SDC is written. VIEW_SDC names the mode's SDC.
 source [file join [file dirname [info script]] setup.tcl]
 
 set view      $::env(VIEW)
+set mode_sdc  $::env(VIEW_SDC)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 
+# ------------------------------------------------------------------------------
+# Liberty timing model
+# ------------------------------------------------------------------------------
+# The model is written without the port drivers, which name a library of one
+# corner and would be counted into every arc. They are taken out of a copy of
+# every SDC beside the mode's own, so that sourced files lose them too.
 if {$view in {ss ff}} {
     read_spef $build_dir/6_final.$view.spef
 
-    # The timing model is written without the port drivers, which name a
-    # library of one corner and would be counted into every arc.
-    set handle [open $flow_dir/../constraints/flm.sdc]
+    set model_dir $build_dir/views_sdc
+    file delete -force $model_dir
+    file mkdir $model_dir
+    foreach path [glob [file dirname $mode_sdc]/*.sdc] {
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        if {[regexp -line {^\s*set_driving_cell .*\\$} $text]} {
+            error "views: a set_driving_cell line in $path continues on the next line"
+        }
+        regsub -all -line {^\s*set_driving_cell .*$} $text {} text
+        set handle [open $model_dir/[file tail $path] w]
+        puts -nonewline $handle $text
+        close $handle
+    }
+    read_sdc $model_dir/[file tail $mode_sdc]
+
+    set model $views_dir/flm_$view.lib
+    write_timing_model -library_name flm_$view -cell_name flm $model
+
+    # The SRAM has a typical view only, so the model is an estimate.
+    set handle [open $model]
     set text [read $handle]
     close $handle
-    regsub -all -line {^set_driving_cell .*$} $text {} text
-    set handle [open $views_dir/flm_model.sdc w]
-    puts $handle "set flm_mode func"
-    puts $handle $text
+    set note "Estimate: SRAM timing from its typical view at every corner."
+    if {![regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]} {
+        error "views: no library comment in $model"
+    }
+    set handle [open $model w]
+    puts -nonewline $handle $text
     close $handle
-    read_sdc $views_dir/flm_model.sdc
 
-    write_timing_model -library_name flm_$view $views_dir/flm_$view.lib
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+# Every layer that the layout uses is blocked over the whole die, outside the
+# pins, so the parent routes no wire across the block.
 } elseif {$view eq "lef"} {
-    write_abstract_lef $views_dir/flm.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/flm.lef
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+# The SDC resolves the port budgets against this layout's mean clock arrival,
+# so it is written with the slow corner's parasitics.
 } else {
     read_spef $build_dir/6_final.ss.spef
-    read_sdc $flow_dir/../constraints/flm_$view.sdc
+    read_sdc $mode_sdc
     write_sdc $views_dir/flm_$view.sdc
 }
