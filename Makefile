@@ -224,6 +224,7 @@ clean:
 # Project checks, protocol models, continuous integration and sign-off
 # ------------------------------------------------------------------------------
 include mk/checks.mk
+include mk/revb.mk
 
 SIGNOFF_JOBS ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
