@@ -184,8 +184,9 @@ views: $(FLOW_DIR)/6_final.odb constraints/flm_func.sdc constraints/flm_shift.sd
 views-revb: $(REVB_FLOW_DIR)/6_final.odb $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC)
 	$(call views_recipe,$(REVB_FLOW_DIR),$(REVB_VIEWS_DIR),$(REVB_FUNC_SDC),$(REVB_SHIFT_SDC))
 
-# An abstract with a moved pin and no met3 blockage, and a slow model whose
-# first setup and hold entries of one port are changed.
+# An abstract with a moved pin, no met3 blockage and its supply strap closed
+# in by met5, and a slow model whose first setup and hold entries of one port
+# are changed.
 VIEWS_FAILURE_DIR := $(BUILD)/checks/views_failure
 
 views-failure: views
@@ -194,6 +195,7 @@ views-failure: views
 	    --tech-lef $(TECH_LEF) --limits signoff/flm.limits.toml > $(VIEWS_FAILURE_DIR)/lef.log
 	grep -q '^FAIL pin scan_in\[0\] has other shapes' $(VIEWS_FAILURE_DIR)/lef.log
 	grep -q '^FAIL the LEF does not block the signal wiring on met3' $(VIEWS_FAILURE_DIR)/lef.log
+	grep -q '^FAIL pin vccd1 cannot be reached from the die edge on met5' $(VIEWS_FAILURE_DIR)/lef.log
 	sed -f tests/cases/views_port_edit.sed $(VIEWS_DIR)/flm_ss.lib > $(VIEWS_FAILURE_DIR)/flm_ss.lib
 	! $(call port_run,$(FLOW_DIR),ss,model,$(VIEWS_FAILURE_DIR)/flm_ss.lib,$(VIEWS_FAILURE_DIR)/ports_model.rpt) \
 	    PORT_REFERENCE=$(FLOW_DIR)/reports/views_ports_ss_layout.rpt \

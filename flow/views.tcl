@@ -57,10 +57,12 @@ if {$view in {ss ff}} {
 # ------------------------------------------------------------------------------
 # Abstract
 # ------------------------------------------------------------------------------
-# Every layer that the layout uses is blocked over the whole die, outside the
-# pins, so the parent routes no wire across the block.
+# Obstructions keep their detail only within 10 um of the die edge and are
+# closed inside it. Blocking the whole die would also cover the 5.52 um of
+# met5 between the die edge and the supply straps, through which the parent
+# joins them.
 } elseif {$view eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/flm.lef
+    write_abstract_lef -edge_detail 10 $views_dir/flm.lef
 
 # ------------------------------------------------------------------------------
 # Constraints of one mode
