@@ -212,6 +212,9 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(FLOORPLAN_CHECK) --def $(FLOW_DIR)/3_place.def --netlist $(SYNTH_DIR)/flm.v
 	! $(FLOORPLAN_CHECK) --def tests/cases/bad_floorplan.def --netlist tests/cases/bad_floorplan.v > $(LOGS)/bad_floorplan.log
 	grep -q "FAIL pin chip_strobe is on the north edge" $(LOGS)/bad_floorplan.log
+	! grep -q "lane order from" $(LOGS)/bad_floorplan.log
+	! $(FLOORPLAN_CHECK) --def tests/cases/chip_lane_order.def --netlist tests/cases/bad_floorplan.v > $(LOGS)/chip_lane_order.log
+	grep -q "FAIL chip_data lanes are not in lane order from west to east" $(LOGS)/chip_lane_order.log
 
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/flm.toml --early $(FLOW_DIR)/3_place.def
