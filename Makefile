@@ -160,6 +160,18 @@ define port_check
 	    timeout 900 $(PNR_RUN) scripts/port_timing.tcl 2>&1 | tee $(1)/logs/views_ports_$(3).log | grep -v '^\[\|^read '
 endef
 
+# The GDS keeps only the block's own cell tree. The merged layout also holds
+# every unused cell of the library as a top cell of its own.
+define view_gds
+import sys, klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+options = db.SaveLayoutOptions()
+options.select_cell(layout.cell("flm").cell_index())
+layout.write(sys.argv[2], options)
+endef
+export view_gds
+
 # layout folder, views folder, func SDC, shift SDC
 define views_recipe
 	rm -rf $(2) && mkdir -p $(2) $(1)/logs $(1)/reports
@@ -168,7 +180,7 @@ define views_recipe
 	$(call view_run,$(1),$(2),lef,$(3))
 	$(call view_run,$(1),$(2),func,$(3))
 	$(call view_run,$(1),$(2),shift,$(4))
-	cp $(1)/6_final.gds $(2)/flm.gds
+	python3 -c "$$view_gds" $(1)/6_final.gds $(2)/flm.gds
 	cp $(1)/6_final.v $(2)/flm.v
 	cp $(1)/6_final.ss.spef $(2)/flm_ss.spef
 	cp $(1)/6_final.ff.spef $(2)/flm_ff.spef
