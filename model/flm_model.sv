@@ -94,6 +94,16 @@ package flm_model_pkg;
     flm_packet packet;
     longint    stream_pos;
     int        preamble;
+    int        offset;
+  endclass
+
+  class flm_beat;
+    longint    g;
+    longint    due;
+    int        interlace;
+    int        kind;
+    bit        last;
+    bit [63:0] data;
   endclass
 
   // ==========================================================================
@@ -115,6 +125,7 @@ package flm_model_pkg;
     flm_packet      transmitting[4];
     flm_packet      waiting[4];
     flm_slot_record slots[longint];
+    flm_beat        held_beats[$];
 
     // credits
     longint    credit_due[$];
@@ -161,6 +172,7 @@ package flm_model_pkg;
         waiting[i] = null;
       end
       slots.delete();
+      held_beats.delete();
       credit_due.delete();
       credit_pages.delete();
       credits_freed = 0;
@@ -477,15 +489,50 @@ package flm_model_pkg;
     // Coded-bit port
     // ------------------------------------------------------------------------
 
+    // The store handles a beat three cycles after the port takes it at the
+    // earliest and acts on a decision one cycle after the decision point, so
+    // beats taken from two cycles before a decision point to its own cycle
+    // are held and handled after the decision. An earlier beat is handled
+    // before it only when no other beat holds it up on the way, and the runs
+    // keep the path clear where that matters.
     function void beat(longint g, int k, int interlace, int kind, bit last, bit [63:0] data);
-      flm_packet packet;
-      int pages;
+      flm_beat held;
       flm_lane_model ln;
-      ln = lane[k];
       if (k >= lanes) begin
         bad_lane = bump(bad_lane);
         return;
       end
+      ln = lane[k];
+      for (longint d = g; d <= g + 2; d++)
+        if (d >= ln.decision_point(1) && (d - ln.decision_point(1)) % SLOT_CYCLES == 0) begin
+          held = new();
+          held.g = g;
+          held.due = d;
+          held.interlace = interlace;
+          held.kind = kind;
+          held.last = last;
+          held.data = data;
+          ln.held_beats.push_back(held);
+          return;
+        end
+      store_beat(g, k, interlace, kind, last, data);
+    endfunction
+
+    function void release_beats(int k);
+      flm_beat held;
+      flm_lane_model ln;
+      ln = lane[k];
+      while (ln.held_beats.size() > 0) begin
+        held = ln.held_beats.pop_front();
+        store_beat(held.g, k, held.interlace, held.kind, held.last, held.data);
+      end
+    endfunction
+
+    function void store_beat(longint g, int k, int interlace, int kind, bit last, bit [63:0] data);
+      flm_packet packet;
+      int pages;
+      flm_lane_model ln;
+      ln = lane[k];
 
       case (kind)
         KIND_HEADER: begin
@@ -636,6 +683,8 @@ package flm_model_pkg;
         opening_event(g, k);
         deadline_event(g, k);
         decision_event(g, k);
+        if (lane[k].held_beats.size() > 0 && g == lane[k].held_beats[0].due)
+          release_beats(k);
       end
     endfunction
 
@@ -702,6 +751,7 @@ package flm_model_pkg;
       record.transmitted = go;
       record.packet = null;
       record.preamble = 0;
+      record.offset = ln.offset_used;
       ln.slots[slot] = record;
       if (!go)
         return;
@@ -770,7 +820,9 @@ package flm_model_pkg;
         value_q = 0;
       end
 
-      pn_index = int'(((m % PN_LENGTH) - 64 * ln.offset_used + 4 * PN_LENGTH) % PN_LENGTH);
+      // A slot keeps the offset it was decided with, even when the lane
+      // relocks with a new one before the slot ends.
+      pn_index = int'(((m % PN_LENGTH) - 64 * ln.slots[slot].offset + 4 * PN_LENGTH) % PN_LENGTH);
       sign_i = pn_i[pn_index] ? -1 : 1;
       sign_q = pn_q[pn_index] ? -1 : 1;
       chip_i = saturate12(value_i * sign_i - value_q * sign_q);
