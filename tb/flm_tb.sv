@@ -135,6 +135,7 @@ module flm_tb;
     bit [1:0]  kind;
     bit        last;
     bit [63:0] data;
+    bit        exact;
   } beat_t;
 
   string   test_name;
@@ -341,6 +342,9 @@ module flm_tb;
     if (taken) begin
       stream_busy = 0;
       beats_taken++;
+      if (stream_beat.exact && cycle != longint'(stream_beat.not_before))
+        fail($sformatf("beat for lane %0d taken in cycle %0d, planned for %0d", stream_beat.lane, cycle,
+                       longint'(stream_beat.not_before)));
       model.beat(g, int'(stream_beat.lane), int'(stream_beat.interlace), int'(stream_beat.kind),
                  stream_beat.last, stream_beat.data);
     end
@@ -653,6 +657,7 @@ module flm_tb;
     beat.kind = 2'(kind);
     beat.last = last;
     beat.data = data;
+    beat.exact = 1'b0;
     return beat;
   endfunction
 
@@ -684,6 +689,14 @@ module flm_tb;
 
   task automatic send_beat(int k, int interlace, int kind, bit last, bit [63:0] data, longint not_before = 0);
     stream_queue.push_back(make_beat(k, interlace, kind, last, data, not_before));
+  endtask
+
+  // A beat that must be taken exactly in global cycle g
+  task automatic send_exact_beat(int k, int interlace, int kind, bit last, bit [63:0] data, longint g);
+    beat_t beat;
+    beat = make_beat(k, interlace, kind, last, data, at(g));
+    beat.exact = 1'b1;
+    stream_queue.push_back(beat);
   endtask
 
   task automatic wait_stream_empty();

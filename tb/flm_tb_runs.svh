@@ -600,10 +600,10 @@
     int busy_lane;
     flm_packet first_packet[MAX_LANES];
 
-    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 7.0;
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 8.0;
     bring_up(1);
     align_now();
-    plan_burst_words(0, 23, 30);
+    plan_burst_words(0, 31, 30);
     half_lanes = lanes / 2;
 
     // Slot 1 cutoff: each lane's last beat on interlace 1 lands at its own offset.
@@ -641,9 +641,15 @@
     beats.delete();
     send_beat(busy_lane, 2, KIND_DATA, 1'b1, random_data(), at(cutoff(2) - 3));
 
-    // Waiting packets on interlace 1 for slot 5, sent early
-    for (int k = 0; k < lanes; k++)
+    // Waiting packets on interlace 1 for slot 5, sent early. Three-slot
+    // packets on interlace 3 for slot 3, which terminates meet at the slot 7
+    // cutoff, and packets on interlace 0 for slot 4.
+    for (int k = 0; k < lanes; k++) begin
       send_random_packet(k, 1, 3, 1);
+      send_packet(k, 3, 4, k % 2, int'($urandom % 3), 3, int'($urandom % 4), 1 + int'($urandom % 32));
+      next_tag[k][3] = 1 - k % 2;
+      send_random_packet(k, 0, 3, 1);
+    end
 
     // Slot 2 decision: the Case A packet must start, and a new one on the same
     // interlace with enough credits must be taken.
@@ -654,6 +660,15 @@
       note($sformatf("case A: lane %0d last beat at slot 2 cutoff %0d", busy_lane,
                      model.lane[busy_lane].slot_packet(2).last_cycle - cutoff(2)));
     send_packet(busy_lane, 2, 4, 1, 0, 1, 0, 16);
+    next_tag[busy_lane][2] = 0;
+    for (int k = 0; k < lanes; k++)
+      if (k != busy_lane)
+        send_random_packet(k, 2, 3, 1);
+
+    // Headers that meet the start of a waiting packet two cycles before the
+    // decision point of slot 3 and three cycles before that of slot 4
+    headers_at_decision(3, -2, 0);
+    headers_at_decision(4, -3, 0);
 
     // Slot 5 cutoff: terminates at each offset. Lanes up to half_lanes started
     // in slot 1 and meet offsets around zero; the others find no packet.
@@ -676,6 +691,59 @@
                        k, first_packet[k].last_cycle - cutoff(1)));
     end
     check_credits_home();
+    check_counters();
+    check_free_pages();
+
+    // The same at slot 6's decision point, from five cycles before it to two
+    // after
+    headers_at_decision(6, -5, 1);
+
+    // Slot 7 cutoff: terminates for the interlace 3 packets at the same
+    // offsets, and headers at slot 7's decision point, which find the slot 3
+    // header waiting unless its packet was ended
+    c = cutoff(7);
+    wait_g(c - 500);
+    for (int k = 0; k < lanes; k++) begin
+      offset = k - half_lanes / 2;
+      send_exact_beat(k, 3, KIND_TERMINATE, 1'b0, {63'($urandom), 1'(k % 2)}, c + offset);
+    end
+    headers_at_decision(7, -2, 1);
+
+    wait_g(slot_start(7) + CHIP_CYCLES * 100);
+    for (int k = 0; k < lanes; k++)
+      if (model.lane[k].slot_packet(7) == null)
+        note($sformatf("lane %0d: slot 7 idle", k));
+      else if (model.lane[k].slot_packet(7).slots_sent > 1)
+        note($sformatf("lane %0d: slot 7 sends the packet of slot 3", k));
+      else
+        note($sformatf("lane %0d: slot 7 sends the header of slot 3", k));
+    check_credits_home();
+    check_counters();
+    check_free_pages();
+  endtask
+
+  // One-page headers for the interlace of a slot, lane k's taken at
+  // first + k x step cycles from its decision point, with a clear path
+  // before them and their data beats behind. A header handled before the
+  // decision finds the interlace's packet still waiting and is dropped as
+  // full.
+  task automatic headers_at_decision(longint slot, int first, int step);
+    int interlace;
+    int tag;
+    interlace = int'(slot % 4);
+    wait_g(decision(slot, 0) - 2000);
+    wait_stream_empty();
+    for (int k = 0; k < lanes; k++) begin
+      take_credits(k, 1);
+      tag = next_tag[k][interlace];
+      next_tag[k][interlace] = 1 - tag;
+      send_exact_beat(k, interlace, KIND_HEADER, 1'b0, header_word(1, tag, int'($urandom % 3), 1, 0, 0),
+                      decision(slot, k) + first + k * step);
+    end
+    for (int k = 0; k < lanes; k++)
+      send_beat(k, interlace, KIND_DATA, 1'b1, random_data());
+    wait_stream_empty();
+    wait_cycles(4 * lanes + 40);
     check_counters();
     check_free_pages();
   endtask
