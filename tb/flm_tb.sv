@@ -516,8 +516,9 @@ module flm_tb;
   bit         apb_request_write;
   bit [15:0]  apb_request_address;
   bit [31:0]  apb_request_data;
-  bit [31:0]  apb_result_data;
+  logic [31:0] apb_result_data;
   bit         apb_result_error;
+  bit         apb_unknown_allowed = 0;
 
   always @(posedge pclk) begin
     case (apb_state)
@@ -542,7 +543,8 @@ module flm_tb;
         apb_wait_states++;
         if (!presetn || pready === 1'b1) begin
           apb_aborted = !presetn;
-          if (presetn && ($isunknown(pslverr) || (!apb_request_write && pslverr === 1'b0 && $isunknown(prdata))))
+          if (presetn && ($isunknown(pslverr) || (!apb_request_write && pslverr === 1'b0 && $isunknown(prdata)
+                                                  && !apb_unknown_allowed)))
             fail($sformatf("APB access to %h ended with pslverr %b and prdata %h", paddr, pslverr, prdata));
           apb_result_data = prdata;
           apb_result_error = pslverr;
@@ -562,7 +564,7 @@ module flm_tb;
   end
 
   task automatic apb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit error);
+                            output logic [31:0] rdata, output bit error);
     while (apb_busy)
       @(posedge pclk);
     apb_busy = 1;
@@ -583,7 +585,7 @@ module flm_tb;
     apb_access(1'b1, address, data, unused, error);
   endtask
 
-  task automatic apb_read(input bit [15:0] address, output bit [31:0] data, output bit error);
+  task automatic apb_read(input bit [15:0] address, output logic [31:0] data, output bit error);
     apb_access(1'b0, address, 32'h0, data, error);
   endtask
 
@@ -787,7 +789,62 @@ module flm_tb;
         write_gain(k, i, gain_pattern(k, i));
   endtask
 
-  task automatic bring_up(bit enable_all);
+  // The gain tables have no reset, so after power-up every entry reads as
+  // its flip-flops started, unknown in four states. The model takes each
+  // known value. One entry of each lane keeps it and goes into the MAC
+  // chips, and every other entry, or one that reads unknown, is written.
+  function automatic int kept_entry(int k);
+    return (5 + 9 * k) % 64;
+  endfunction
+
+  task automatic write_gains_over_start();
+    logic [31:0] data;
+    bit error;
+    int nonzero;
+    int unknown;
+    nonzero = 0;
+    unknown = 0;
+    for (int k = 0; k < lanes; k++)
+      for (int i = 0; i < 64; i++) begin
+        apb_unknown_allowed = 1;
+        apb_read(lane_address(k, GAIN_BASE + 16'(4 * i)), data, error);
+        apb_unknown_allowed = 0;
+        if (error)
+          fail($sformatf("power-up read of lane %0d gain %0d ended with PSLVERR", k, i));
+        else if (data[31:16] !== 16'h0)
+          fail($sformatf("power-up read of lane %0d gain %0d gave %h", k, i, data));
+        if ($isunknown(data[15:0]))
+          unknown++;
+        else if (data[15:0] != 16'h0)
+          nonzero++;
+        if (i == kept_entry(k) && !$isunknown(data[15:0]))
+          model.set_gain(k, i, data[15:0]);
+        else
+          write_gain(k, i, gain_pattern(k, i));
+      end
+    note($sformatf("gain entries after power-up: %0d nonzero, %0d unknown, of %0d", nonzero, unknown, 64 * lanes));
+  endtask
+
+  // Every entry against the model, when no write is pending
+  task automatic check_all_gains(string when);
+    logic [31:0] data;
+    bit error;
+    int wrong;
+    wrong = 0;
+    for (int k = 0; k < lanes; k++)
+      for (int i = 0; i < 64; i++) begin
+        apb_read(lane_address(k, GAIN_BASE + 16'(4 * i)), data, error);
+        if (error || data !== {16'h0, model.gain_read(k, i)}) begin
+          wrong++;
+          fail($sformatf("lane %0d gain %0d %s read %h (error %b), expected %h", k, i, when, data, error,
+                         model.gain_read(k, i)));
+        end
+      end
+    if (wrong == 0)
+      note($sformatf("all %0d gain entries held %s", 64 * lanes, when));
+  endtask
+
+  task automatic bring_up(bit enable_all, bit keep_start = 0);
     for (int k = 0; k < MAX_LANES; k++) begin
       credits[k] = STORE_PAGES;
       lane_ctrl_value[k] = 0;
@@ -796,7 +853,10 @@ module flm_tb;
     reset_both(250.0);
     wait_cycles(10);
     read_lanes();
-    write_all_gains();
+    if (keep_start)
+      write_gains_over_start();
+    else
+      write_all_gains();
     write_pilot(256 + int'($urandom % 1500));
     if (enable_all)
       for (int k = 0; k < lanes; k++)

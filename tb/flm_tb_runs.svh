@@ -196,7 +196,11 @@
   task automatic first_cycle_write(bit [15:0] address, bit [31:0] value, bit [31:0] old_value, bit [31:0] mask);
     bit error;
     bit [31:0] data;
+    longint g_start;
+    longint g_end;
     apb_write(address, value, error);
+    g_start = aligned ? apb_start_cycle - gbase : NO_CYCLE;
+    g_end = g_now();
     apb_read(address, data, error);
     if (error)
       fail($sformatf("read back of %h after a reset ended with PSLVERR", address));
@@ -205,6 +209,9 @@
     else if ((data & mask) == (value & mask) && address == REG_PILOT_LEVEL) begin
       model.pilot_level = int'(value[10:0]);
       pilot_value = value & mask;
+    end else if ((data & mask) == (value & mask) && address >= 16'h1000 && address % 16'h200 >= GAIN_BASE) begin
+      model.gain_write(int'((address - 16'h1000) / 16'h200), int'((address % 16'h200 - GAIN_BASE) / 4),
+                       value[15:0], g_start, g_end);
     end
   endtask
 
@@ -262,6 +269,50 @@
       expect_read(lane_address(j, LANE_CTRL), lane_ctrl_value[j], 32'h01FF_0001);
   endtask
 
+  // A PILOT_LEVEL write started in each of eight pclk cycles after rst_n
+  // ends, so that one of them sees the core come back between its setup and
+  // access phases. A write that ends with PSLVERR has no effect, and each of
+  // the two reads that follow answers for itself.
+  task automatic writes_around_core_return();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit error;
+    bit read_error;
+    int refused;
+    int tries;
+    refused = 0;
+    for (int d = 0; d < 8; d++) begin
+      #(1.0);
+      rst_n = 1'b0;
+      #(200.0);
+      release_before_edge(1'b1);
+      repeat (d)
+        @(posedge pclk);
+      value = 32'(600 + 17 * d);
+      apb_write(REG_PILOT_LEVEL, value, error);
+      tries = 0;
+      do begin
+        apb_read(REG_PILOT_LEVEL, data, read_error);
+        tries++;
+      end while (read_error && tries < 20);
+      for (int n = 0; n < 2; n++) begin
+        if (read_error || data[10:0] != (error ? 11'd512 : value[10:0]))
+          fail($sformatf("PILOT_LEVEL write %0d pclk cycles after rst_n, PSLVERR %b, read back %0d (PSLVERR %b)",
+                         d, error, data[10:0], read_error));
+        apb_read(REG_PILOT_LEVEL, data, read_error);
+      end
+      if (!error) begin
+        model.pilot_level = int'(value[10:0]);
+        pilot_value = value;
+      end
+      refused += error;
+    end
+    if (refused == 0 || refused == 8)
+      fail($sformatf("%0d of 8 writes around the core's return were refused, so none met it", refused));
+    else
+      note($sformatf("%0d of 8 writes around the core's return refused", refused));
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     bit error;
@@ -270,8 +321,9 @@
 
     watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 2.0;
 
-    // Random traffic, with the last lane left off for APB-side tests
-    bring_up(0);
+    // Random traffic, with the last lane left off for APB-side tests. One
+    // gain entry of each lane keeps its power-up value.
+    bring_up(0, 1);
     spare = lanes - 1;
     for (int k = 0; k < spare; k++)
       write_lane_ctrl(k, 1'b1, int'($urandom % 512));
@@ -367,6 +419,8 @@
       expect_read(lane_address(k, LANE_STATUS), 32'h0000_2000, 32'h0000_3F03);
     end
     check_counters();
+    check_all_gains("after rst_n alone");
+    writes_around_core_return();
 
     // Across every cycle of a gain write, each reset alone at its minimum length
     for (int d = 0; d < 26; d++)
@@ -377,6 +431,7 @@
     // Both resets together at the minimum length, then the block comes back
     reset_both(200.0);
     wait_cycles(10);
+    check_all_gains("after both resets");
     expect_read(REG_ID, 32'h464C_0000 + lanes);
     expect_read(REG_PILOT_LEVEL, 32'd512, 32'h7FF);
     expect_read(REG_STATUS, 32'h0, 32'h1);
