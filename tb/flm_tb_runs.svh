@@ -14,6 +14,7 @@
       "sync":      run_sync();
       "registers": run_registers();
       "period":    run_period();
+      "switch":    run_switch();
       default: begin
         $display("unknown run %s", test_name);
         errors++;
@@ -1112,3 +1113,48 @@
     expect_read(REG_STATUS, 32'h1, 32'h1);
     check_counters();
   endtask
+
+  // ==========================================================================
+  // switch: lanes switched off, and on again after their decision point
+  // ==========================================================================
+
+  // The RTL fails this run. It stops the PN generator at the decision point,
+  // so the last 47 chips of slot 1 are spread with a frozen PN chip. The run
+  // stays out of the sign-off list until the RTL is fixed.
+
+  task automatic run_switch();
+    int quiet;
+    int chip;
+
+    watchdog_ns = 2.0e6 + clk_period * SLOT_CYCLES * 3.5;
+    bring_up(1);
+    align_now();
+    plan_burst_words(0, 15, 30);
+    for (int k = 0; k < lanes; k++)
+      for (int s = 1; s <= 3; s++)
+        send_random_packet(k, s % 4, 4, 1);
+
+    // Every lane is switched off in slot 1. Lane k comes back with a new
+    // offset at its own chip of the 47 between its slot 2 decision point and
+    // the slot end, and the last lane stays off.
+    quiet = lanes - 1;
+    wait_g(slot_start(1) + CHIP_CYCLES * 1000);
+    for (int k = 0; k < lanes; k++)
+      write_lane_ctrl(k, 1'b0, model.lane[k].offset_register);
+    for (int k = 0; k < quiet; k++) begin
+      chip = 1 + 45 * k / (quiet - 1);
+      wait_g(decision(2, k) + CHIP_CYCLES * chip - 10);
+      write_lane_ctrl(k, 1'b1, int'($urandom % 512));
+    end
+
+    wait_g(slot_start(3) + CHIP_CYCLES * 700);
+    for (int k = 0; k < lanes; k++)
+      if (!model.lane[k].slot_transmitted(1) || model.lane[k].slot_transmitted(2)
+          || model.lane[k].slot_transmitted(3) != (k < quiet))
+        fail($sformatf("lane %0d transmitted slots 1 to 3 as %b%b%b", k, model.lane[k].slot_transmitted(1),
+                       model.lane[k].slot_transmitted(2), model.lane[k].slot_transmitted(3)));
+    for (int k = 0; k < lanes; k++)
+      expect_read(lane_address(k, LANE_STATUS), (k < quiet) ? 32'h3 : 32'h0, 32'h3);
+    check_counters();
+  endtask
+
