@@ -162,6 +162,13 @@ for {set column 0} {$column < $per_row - 1} {incr column} {
     }
 }
 
+# A soft blockage keeps lane logic out of the south strip above a band along
+# the core edge, which is left to the output and pass-through registers and
+# the port buffers. Without it the placer moved two lanes' MAC combiners
+# into the strip, whose horizontal tracks then overflowed (run R20).
+set strip_band 60.0
+soft_blockage $core_llx [expr {$core_lly + $strip_band}] $core_urx [expr {$south_bottom - $mouth_outside}]
+
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
