@@ -198,6 +198,16 @@ A lane that is switched off and on again before its next decision point
 neither stops nor unlocks. It keeps transmitting with its old PN offset and
 does not relock.
 
+A slot that a lane has begun to transmit is always completed. A lane that is
+switched off before the decision point of slot n transmits every chip of slot
+n - 1, the 47 chips from the decision point to the slot end included, with
+the PN offset of that slot, and emits (0, 0) through slot n. It unlocks at the
+decision point. If ENABLE is set again in those 47 chips, locking starts with
+the offset then in LANE_CTRL once the write reaches the core, and the last
+chips of slot n - 1 keep the old offset. Slot n stays idle, because the lane
+was off at its decision point, and slot n + 1 is transmitted with the new
+offset, since the lock ends long before the decision point of slot n + 1.
+
 5 Packet Store
 ==============
 
@@ -281,14 +291,49 @@ its data chips are zero, and its pilot and MAC fields are sent as usual.
 The scheduler sends a header for an interlace only when no packet waits
 there, that is from the decision point at which the previous packet started
 (its last beat was taken by that slot's cutoff) or was dropped. A second
-header while a packet waits is dropped as full. When a header is taken at the
-port in the cycle of its interlace's decision point, the decision acts first.
-A waiting packet that starts at that point therefore no longer blocks the
-header. The scheduler alternates the tag with each header of an interlace.
+header while a packet waits is dropped as full. The scheduler alternates the
+tag with each header of an interlace.
 
 A terminate names the lane, interlace and tag of the packet in transmission,
 and ends it at the interlace's next decision point. A terminate for a packet
 that already has one pending is taken and has no effect.
+
+Beats and a decision point are ordered in the lane's store by cycle. Let D be
+the cycle of lane k's decision point of slot n, counted at the port, so
+D = 84 x (2,048 x (n - 1) + 2,001) + k. The store acts on the decision in cycle
+D + 1. It handles a beat that the port took in cycle G in cycle G + 3 at the
+earliest and never in cycle D + 1. Within 80 cycles before D it handles the
+beat later only when an earlier beat still waits in the port's skid register
+or in the lane's write buffer. A beat for lane k is therefore handled as
+follows.
+
+=================  ======================================================
+Beat taken at      Handled
+=================  ======================================================
+G <= D - 3         before the decision, unless an earlier beat delays it
+                   past cycle D
+G >= D - 2         after the decision
+=================  ======================================================
+
+A header for the decided interlace that is handled after the decision is
+taken if the waiting packet started at D, and dropped as full if it did not.
+Every header that the scheduler sends from D on is handled after the
+decision. A header taken at D - 3 or earlier on a clear path is handled
+before the decision and is dropped as full while a packet waits. A terminate
+for the decided interlace taken at D - 2 or later is matched after the
+decision, against the packet that continues or starts there.
+
+A waiting packet cannot be cancelled. A terminate matches only the packet in
+transmission, so a terminate that names a waiting packet is dropped, because
+the interlace has no packet in transmission or the one there has the other
+tag. A waiting packet whose last beat never comes holds its interlace and its
+pages until rst_n. To remove a waiting packet, the scheduler completes it
+with a data beat with cb_tlast high, lets it start, and sends a terminate for
+it taken from D - 2 of the decision point at which it starts up to the next
+cutoff of its interlace. The packet then transmits exactly one slot and ends
+at the following decision point of the interlace, where its pages are freed.
+A lane that is switched off keeps its waiting packets, and they start only
+once it transmits again.
 
 5.4 Dropped beats
 -----------------
@@ -343,8 +388,13 @@ committed at the opening of the lane's next RPC window, or within 4 cycles
 while the time base is unaligned. Every chip of a burst therefore uses one
 set of gains. A write to a lane that already has one pending waits, with
 pready low, until the first is committed. A read of an entry that has a
-pending write returns the pending value. The table is not reset, so software
-writes every entry before it enables the lane.
+pending write returns the pending value.
+
+The table is not reset. Neither rst_n nor presetn changes an entry, and a
+write still pending when rst_n is asserted is lost. After power-up an entry
+holds an arbitrary value, which reads back and enters the MAC sums as it is
+until the entry is written. Software must therefore write every entry that
+the lane uses before it enables the lane.
 
 8 Registers
 ===========
@@ -353,7 +403,8 @@ The APB3 slave decodes paddr[15:0]. Accesses are 32 bits wide. Every access
 except to ID crosses to the core clock, so pready is low for a few cycles of
 both clocks. An access to an unmapped address completes with PSLVERR, reads
 zero and writes nothing. While the core is in reset, accesses to core
-registers complete at once with PSLVERR.
+registers complete at once with PSLVERR, read zero and write nothing, also
+when the core comes out of reset between the setup and access phases.
 
 The global registers are listed below.
 
