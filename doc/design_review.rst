@@ -14,10 +14,11 @@ The plan of Invermere-FLM was reviewed twice against the requirements, by
 reviewers who had no part in writing it. They worked concrete cases through
 the plan by reading and reported only faults that they could show. The first
 review gave DR-1 to DR-15 and the second DR-16 and DR-17. DR-18 records the
-change of the sizing rule that followed the first synthesis. Every finding but
-DR-10 was fixed in the Invermere-FLM Specification or the Invermere-FLM
-Interface, and each fix cites its document by title and section. The findings,
-their fixes and the run or check that covers each are as follows.
+change of the sizing rule that followed the first synthesis, and DR-19 a case
+found while the testbench was extended. Every finding but DR-10 was fixed in
+the Invermere-FLM Specification or the Invermere-FLM Interface, and each fix
+cites its document by title and section. The findings, their fixes and the
+run or check that covers each are as follows.
 
 =====  ==============================================  ========  ===========================================  ====================================
 ID     Failing case                                    Severity  Fix, or reason for none                      Covered by
@@ -119,6 +120,13 @@ DR-18  The first synthesis gave 0.125 mm2 of cells     medium    The sizing rule
        channels, and the ninth lane of each of the
        three blocks that a site needs below 12 lanes
        would stay unused.
+DR-19  After power-up, software writes the gains of    medium    None in the RTL, since the table has no      run ``resets`` (every entry read
+       the MAC indices that its users need, leaves               reset to save area (DR-9). The               after power-up from a random start,
+       the others, and enables the lane. The entries             specification states that neither reset      one entry of each lane left as it
+       have no reset, so the others keep the values              changes an entry and that software writes    started and used in the MAC chips,
+       their flip-flops started with and add them to             every entry it uses before it enables the    every entry read back after rst_n
+       the MAC sum of every burst. A later rst_n does            lane (Invermere-FLM Interface, section 7).   alone and after both resets)
+       not clear them either.
 =====  ==============================================  ========  ===========================================  ====================================
 
 2 Coverage
@@ -128,8 +136,8 @@ Runs of the top-level testbench are named as selected by +test=NAME. The
 message and pipeline models are the Murphi models of the page and credit
 protocol. The findings are covered as follows.
 
-* Covered by testbench runs and the models: DR-2 to DR-7, DR-10 and DR-15 to
-  DR-17, and DR-1 in function.
+* Covered by testbench runs and the models: DR-2 to DR-7, DR-10, DR-15 to
+  DR-17 and DR-19, and DR-1 in function.
 * Covered by the flow and its records: DR-1 and DR-13 by the RPC stage
   report of the routed layout (run record R05), DR-8 by the channel usage
   report of the global route, DR-9 and DR-18 by run record R01 and the
