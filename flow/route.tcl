@@ -116,6 +116,27 @@ filler_placement $fill_cells
 connect_supplies
 
 # ------------------------------------------------------------------------------
+# Cell cuts missing from the LEF
+# ------------------------------------------------------------------------------
+# Some cell layouts hold an mcon that their LEF leaves out, such as the one
+# under the first li1 port of SET_B and RESET_B in the scan flip-flops. A
+# router via dropped onto that port merges with it into a cut 0.295 um long
+# (ct.1_b), which the router's own check cannot see. Each such cut becomes
+# an obstruction of its cell, so that vias keep their spacing from it.
+source $flow_dir/cell_cuts.tcl
+set cut_layer [[[ord::get_db] getTech] findLayer mcon]
+foreach {name boxes} $cell_cuts {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} continue
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        odb::dbBox_create $master $cut_layer \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 detailed_route -output_drc $report_dir/5_route.drc.rpt \

@@ -7,10 +7,11 @@ CHECKS_DIR  := $(BUILD)/checks
 SRAM_MODEL  := model/sram/$(SRAM).v
 GATE_MODEL  := tb/cells/sky130_fd_sc_hd__sdlclkp.v
 
-.PHONY: checks check-scan check-clocks check-four-state check-equiv check-revb-window
+.PHONY: checks check-scan check-clocks check-four-state check-equiv check-revb-window check-mcon
 .PHONY: check-scan-failure check-clocks-failure check-four-state-failure check-equiv-failure check-revb-window-failure
+.PHONY: check-mcon-failure
 
-checks: check-scan check-clocks check-four-state check-equiv check-revb-window
+checks: check-scan check-clocks check-four-state check-equiv check-revb-window check-mcon
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -142,3 +143,21 @@ check-revb-window: $(FLOW_DIR)/6_final.def
 check-revb-window-failure:
 	! scripts/check_revb_window --def tests/cases/revb_window_pin.def --floorplan flow/floorplan.tcl | tee $(CHECKS_DIR)/revb_window_failure.log
 	grep -q '^FAIL pin chip_data\[191\]' $(CHECKS_DIR)/revb_window_failure.log
+
+# ------------------------------------------------------------------------------
+# mcon cuts of the final layout
+# ------------------------------------------------------------------------------
+# The router cannot see the cell cuts that the cell LEF leaves out, so a via
+# merged with one (ct.1_b) is looked for in the GDS.
+MCON_DIR := $(CHECKS_DIR)/mcon
+
+check-mcon: $(FLOW_DIR)/6_final.odb
+	mkdir -p $(MCON_DIR)
+	scripts/check_mcon --layout $(FLOW_DIR)/6_final.gds --top flm --report $(MCON_DIR)/mcon.rpt
+
+# A clean cut beside a router cut that overlaps a cell cut by 0.045 um.
+check-mcon-failure:
+	mkdir -p $(MCON_DIR)
+	rm -f $(MCON_DIR)/failure.rpt
+	! scripts/check_mcon --layout tests/cases/mcon_merged.txt --report $(MCON_DIR)/failure.rpt
+	grep -q '^FAIL mcon 0.295 x 0.170 um' $(MCON_DIR)/failure.rpt
