@@ -28,8 +28,8 @@ module flm_apb #(
     input  wire                bad_rpc_pulse,
     output reg                 cfg_valid,
     output reg                 cfg_write,
-    output reg  [15:0]         cfg_addr,
-    output reg  [31:0]         cfg_wdata,
+    output wire [15:0]         cfg_addr,
+    output wire [31:0]         cfg_wdata,
     input  wire [LANES-1:0]    cfg_ack,
     input  wire [LANES-1:0]    cfg_err,
     input  wire [32*LANES-1:0] cfg_rdata,
@@ -53,7 +53,7 @@ module flm_apb #(
     reg  [15:0] hold_addr_q;
     reg         hold_write_q;
     reg  [31:0] hold_wdata_q;
-    reg  [31:0] result_rdata_q;
+    wire [31:0] result_rdata_q;
     reg         result_err_q;
     reg  [15:0] sync_miss_count_q;
     reg  [15:0] bad_lane_count_q;
@@ -230,8 +230,11 @@ module flm_apb #(
         end
     end
 
-    // Request copied into the core, on a clock gated by its acceptance
+    // Request copied into the core, on clocks gated by its acceptance, in
+    // groups of about eight bits so that every gate drives its flip-flops
+    // without buffers
     wire accept_clk;
+    wire accept_addr_clk;
 
     flm_clkgate u_accept_gate (
         .clk         (clk),
@@ -240,20 +243,56 @@ module flm_apb #(
         .gated_clk   (accept_clk)
     );
 
+    flm_clkgate u_accept_addr_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (accept_addr_clk)
+    );
+
+    reg [6:0] addr_low_q;
+    reg [8:0] addr_high_q;
+
     always @(posedge accept_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_write <= 1'b0;
-            cfg_addr  <= 16'd0;
+            cfg_write  <= 1'b0;
+            addr_low_q <= 7'd0;
         end else begin
-            cfg_write <= hold_write_q;
-            cfg_addr  <= hold_addr_q;
+            cfg_write  <= hold_write_q;
+            addr_low_q <= hold_addr_q[6:0];
         end
     end
 
-    // Write data is used only with cfg_valid or in the decode cycle
-    always @(posedge accept_clk) begin
-        cfg_wdata <= hold_wdata_q;
+    always @(posedge accept_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            addr_high_q <= 9'd0;
+        else
+            addr_high_q <= hold_addr_q[15:7];
     end
+
+    assign cfg_addr = {addr_high_q, addr_low_q};
+
+    // Write data is used only with cfg_valid or in the decode cycle
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_wdata_group
+            wire      wdata_clk;
+            reg [7:0] wdata;
+
+            flm_clkgate u_gate (
+                .clk         (clk),
+                .enable      (accept),
+                .test_enable (scan_en),
+                .gated_clk   (wdata_clk)
+            );
+
+            always @(posedge wdata_clk) begin
+                wdata <= hold_wdata_q[8*group +: 8];
+            end
+
+            assign cfg_wdata[8*group +: 8] = wdata;
+        end
+    endgenerate
 
     // Result, in neither reset
     reg [31:0] global_rdata;
@@ -277,23 +316,31 @@ module flm_apb #(
         end
     end
 
-    wire result_clk;
+    wire [31:0] result_rdata = global_done ? global_rdata : lane_rdata;
 
-    flm_clkgate u_result_gate (
-        .clk         (clk),
-        .enable      (global_done || lane_ack),
-        .test_enable (scan_en),
-        .gated_clk   (result_clk)
-    );
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_result_group
+            wire      result_clk;
+            reg [7:0] rdata;
 
-    always @(posedge result_clk) begin
-        if (global_done) begin
-            result_rdata_q <= global_rdata;
-            result_err_q   <= !global_hit;
-        end else begin
-            result_rdata_q <= lane_rdata;
-            result_err_q   <= lane_err;
+            flm_clkgate u_gate (
+                .clk         (clk),
+                .enable      (global_done || lane_ack),
+                .test_enable (scan_en),
+                .gated_clk   (result_clk)
+            );
+
+            always @(posedge result_clk) begin
+                rdata <= result_rdata[8*group +: 8];
+            end
+
+            assign result_rdata_q[8*group +: 8] = rdata;
         end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (global_done || lane_ack)
+            result_err_q <= global_done ? !global_hit : lane_err;
     end
 
     // ========================================================================

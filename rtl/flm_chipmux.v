@@ -23,8 +23,8 @@ module flm_chipmux (
     output reg         locked,
     output wire        lane_go,
     output reg         slot_on,
-    output reg  [11:0] chip_i,
-    output reg  [11:0] chip_q
+    output wire [11:0] chip_i,
+    output wire [11:0] chip_q
 );
 
     // ------------------------------------------------------------------------
@@ -281,23 +281,38 @@ module flm_chipmux (
     // Lane chip register (stage 4)
     // ------------------------------------------------------------------------
 
-    wire chip_clk;
+    // Four groups of six bits, each on a gate of its own, so that every gate
+    // drives its flip-flops without buffers behind it
+    wire [11:0] chosen_i  = mac_select ? saturate_17(mac_out_i) : prepared_i;
+    wire [11:0] chosen_q  = mac_select ? saturate_17(mac_out_q) : prepared_q;
+    wire [23:0] next_chip = {chosen_q, chosen_i};
+    wire [23:0] chip_bits;
 
-    flm_clkgate u_chip_gate (
-        .clk         (clk),
-        .enable      (chip_end),
-        .test_enable (scan_en),
-        .gated_clk   (chip_clk)
-    );
+    genvar group;
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_chip_group
+            wire      chip_clk;
+            reg [5:0] bits;
 
-    always @(posedge chip_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            chip_i <= 12'd0;
-            chip_q <= 12'd0;
-        end else begin
-            chip_i <= mac_select ? saturate_17(mac_out_i) : prepared_i;
-            chip_q <= mac_select ? saturate_17(mac_out_q) : prepared_q;
+            flm_clkgate u_chip_gate (
+                .clk         (clk),
+                .enable      (chip_end),
+                .test_enable (scan_en),
+                .gated_clk   (chip_clk)
+            );
+
+            always @(posedge chip_clk or negedge rst_n) begin
+                if (!rst_n)
+                    bits <= 6'd0;
+                else
+                    bits <= next_chip[6*group +: 6];
+            end
+
+            assign chip_bits[6*group +: 6] = bits;
         end
-    end
+    endgenerate
+
+    assign chip_i = chip_bits[11:0];
+    assign chip_q = chip_bits[23:12];
 
 endmodule

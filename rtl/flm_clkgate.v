@@ -10,7 +10,7 @@ module flm_clkgate (
     output wire gated_clk
 );
 
-    sky130_fd_sc_hd__sdlclkp_2 u_cell (
+    sky130_fd_sc_hd__sdlclkp_4 u_cell (
         .CLK  (clk),
         .GATE (enable),
         .SCE  (test_enable),

@@ -33,7 +33,7 @@ module flm_ingress #(
     output reg  [1:0]         beat_interlace,
     output reg  [1:0]         beat_kind,
     output reg                beat_last,
-    output reg  [63:0]        beat_data,
+    output wire [63:0]        beat_data,
     output reg                beat_epoch,
     output reg                bad_lane_pulse
 );
@@ -49,12 +49,12 @@ module flm_ingress #(
     wire [9:0] pin_fields = {tb_epoch, cb_tlast, cb_tuser, cb_tid, cb_tdest};
     wire       take       = cb_tvalid && cb_tready;
 
-    reg        port_valid_q;
-    reg  [9:0] port_fields_q;
-    reg [63:0] port_data_q;
-    reg        skid_valid_q;
-    reg  [9:0] skid_fields_q;
-    reg [63:0] skid_data_q;
+    reg         port_valid_q;
+    reg  [9:0]  port_fields_q;
+    wire [63:0] port_data_q;
+    reg         skid_valid_q;
+    reg  [9:0]  skid_fields_q;
+    wire [63:0] skid_data_q;
 
     // The oldest beat is in the skid register when it is full
     wire        head_valid  = skid_valid_q || port_valid_q;
@@ -94,31 +94,42 @@ module flm_ingress #(
         end
     end
 
-    // Data registers on gated clocks, without enable multiplexers
-    wire port_clk;
-    wire skid_clk;
+    // Data registers on gated clocks, without enable multiplexers, in groups
+    // of eight bits so that every gate drives its flip-flops without buffers
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : g_data_group
+            wire      port_clk;
+            wire      skid_clk;
+            reg [7:0] port_data;
+            reg [7:0] skid_data;
 
-    flm_clkgate u_port_gate (
-        .clk         (clk),
-        .enable      (cb_tready),
-        .test_enable (scan_en),
-        .gated_clk   (port_clk)
-    );
+            flm_clkgate u_port_gate (
+                .clk         (clk),
+                .enable      (cb_tready),
+                .test_enable (scan_en),
+                .gated_clk   (port_clk)
+            );
 
-    flm_clkgate u_skid_gate (
-        .clk         (clk),
-        .enable      (port_to_skid),
-        .test_enable (scan_en),
-        .gated_clk   (skid_clk)
-    );
+            flm_clkgate u_skid_gate (
+                .clk         (clk),
+                .enable      (port_to_skid),
+                .test_enable (scan_en),
+                .gated_clk   (skid_clk)
+            );
 
-    always @(posedge port_clk) begin
-        port_data_q <= cb_tdata;
-    end
+            always @(posedge port_clk) begin
+                port_data <= cb_tdata[8*group +: 8];
+            end
 
-    always @(posedge skid_clk) begin
-        skid_data_q <= port_data_q;
-    end
+            always @(posedge skid_clk) begin
+                skid_data <= port_data;
+            end
+
+            assign port_data_q[8*group +: 8] = port_data;
+            assign skid_data_q[8*group +: 8] = skid_data;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Beat broadcast
@@ -147,18 +158,25 @@ module flm_ingress #(
         end
     end
 
-    wire beat_clk;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : g_beat_group
+            wire      beat_clk;
+            reg [7:0] data;
 
-    flm_clkgate u_beat_gate (
-        .clk         (clk),
-        .enable      (head_go),
-        .test_enable (scan_en),
-        .gated_clk   (beat_clk)
-    );
+            flm_clkgate u_beat_gate (
+                .clk         (clk),
+                .enable      (head_go),
+                .test_enable (scan_en),
+                .gated_clk   (beat_clk)
+            );
 
-    always @(posedge beat_clk) begin
-        beat_data <= head_data;
-    end
+            always @(posedge beat_clk) begin
+                data <= head_data[8*group +: 8];
+            end
+
+            assign beat_data[8*group +: 8] = data;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Credit return merge

@@ -77,23 +77,33 @@ module flm_mac (
     // Lane RPC register (stage 1)
     // ------------------------------------------------------------------------
 
-    wire rpc_clk;
+    // Groups of eight bits, each on a gate of its own, so that every gate
+    // drives its flip-flops without buffers behind it.
+    wire [127:0] rpc_bits;
 
-    flm_clkgate u_rpc_gate (
-        .clk         (clk),
-        .enable      (rpc_take),
-        .test_enable (scan_en),
-        .gated_clk   (rpc_clk)
-    );
+    genvar group;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : g_rpc_group
+            wire      group_clk;
+            reg [7:0] bits;
 
-    reg [127:0] rpc_bits;
+            flm_clkgate u_gate (
+                .clk         (clk),
+                .enable      (rpc_take),
+                .test_enable (scan_en),
+                .gated_clk   (group_clk)
+            );
 
-    always @(posedge rpc_clk or negedge rst_n) begin
-        if (!rst_n)
-            rpc_bits <= 128'd0;
-        else
-            rpc_bits <= rpc_word;
-    end
+            always @(posedge group_clk or negedge rst_n) begin
+                if (!rst_n)
+                    bits <= 8'd0;
+                else
+                    bits <= rpc_word[8*group +: 8];
+            end
+
+            assign rpc_bits[8*group +: 8] = bits;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Pending gain write
@@ -130,27 +140,39 @@ module flm_mac (
     // Gain table
     // ------------------------------------------------------------------------
 
-    // Entries have no reset and no enable multiplexer. Each entry has its own
-    // clock gate, opened only in the commit cycle of a write to it.
+    // Entries have no reset and no enable multiplexer. Each gain of an entry
+    // has its own clock gate, opened only in the commit cycle of a write to it.
     wire [511:0] rpc_gains;
     wire [511:0] drc_gains;
 
     genvar entry;
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
-            wire       entry_clk;
+            wire       write_entry = commit && (pending_index == entry);
+            wire       rpc_clk;
+            wire       drc_clk;
             reg  [7:0] rpc_gain;
             reg  [7:0] drc_gain;
 
-            flm_clkgate u_gate (
+            flm_clkgate u_rpc_gate (
                 .clk         (clk),
-                .enable      (commit && (pending_index == entry)),
+                .enable      (write_entry),
                 .test_enable (scan_en),
-                .gated_clk   (entry_clk)
+                .gated_clk   (rpc_clk)
             );
 
-            always @(posedge entry_clk) begin
+            flm_clkgate u_drc_gate (
+                .clk         (clk),
+                .enable      (write_entry),
+                .test_enable (scan_en),
+                .gated_clk   (drc_clk)
+            );
+
+            always @(posedge rpc_clk) begin
                 rpc_gain <= pending_gains[7:0];
+            end
+
+            always @(posedge drc_clk) begin
                 drc_gain <= pending_gains[15:8];
             end
 

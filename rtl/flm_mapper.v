@@ -67,62 +67,116 @@ module flm_mapper (
         end
     end
 
-    wire take_clk;
-    wire transfer_clk;
+    // Each stage is split into groups of at most eight bits, each on a gate
+    // of its own, so that every gate drives its flip-flops without buffers.
+    wire [1:0] take_clk;
+    wire [1:0] transfer_clk;
 
     flm_clkgate u_take_gate (
         .clk         (clk),
         .enable      (per_take),
         .test_enable (scan_en),
-        .gated_clk   (take_clk)
+        .gated_clk   (take_clk[0])
+    );
+
+    flm_clkgate u_take_index_gate (
+        .clk         (clk),
+        .enable      (per_take),
+        .test_enable (scan_en),
+        .gated_clk   (take_clk[1])
     );
 
     flm_clkgate u_transfer_gate (
         .clk         (clk),
         .enable      (transfer),
         .test_enable (scan_en),
-        .gated_clk   (transfer_clk)
+        .gated_clk   (transfer_clk[0])
+    );
+
+    flm_clkgate u_transfer_index_gate (
+        .clk         (clk),
+        .enable      (transfer),
+        .test_enable (scan_en),
+        .gated_clk   (transfer_clk[1])
     );
 
     reg [1:0]  next_kind;
     reg [1:0]  next_mod;
-    reg [63:0] next_bits;
     reg [5:0]  next_mac_index;
     reg [1:0]  next_quarter;
 
-    always @(posedge take_clk or negedge rst_n) begin
+    always @(posedge take_clk[0] or negedge rst_n) begin
         if (!rst_n)
             next_kind <= 2'd0;
         else
             next_kind <= per_kind;
     end
 
-    always @(posedge take_clk) begin
-        next_mod       <= per_mod;
-        next_bits      <= spaced_bits;
+    always @(posedge take_clk[0]) begin
+        next_mod <= per_mod;
+    end
+
+    always @(posedge take_clk[1]) begin
         next_mac_index <= per_mac_index;
         next_quarter   <= per_quarter;
     end
 
     reg [1:0]  period_kind;
     reg [1:0]  period_mod;
-    reg [63:0] period_bits;
+    wire [63:0] period_bits;
     reg [5:0]  period_mac_index;
     reg [1:0]  period_quarter;
 
-    always @(posedge transfer_clk or negedge rst_n) begin
+    always @(posedge transfer_clk[0] or negedge rst_n) begin
         if (!rst_n)
             period_kind <= 2'd0;
         else
             period_kind <= next_kind;
     end
 
-    always @(posedge transfer_clk) begin
-        period_mod       <= next_mod;
-        period_bits      <= next_bits;
+    always @(posedge transfer_clk[0]) begin
+        period_mod <= next_mod;
+    end
+
+    always @(posedge transfer_clk[1]) begin
         period_mac_index <= next_mac_index;
         period_quarter   <= next_quarter;
     end
+
+    // Symbol bits in groups of eight
+    genvar group;
+    generate
+        for (group = 0; group < 8; group = group + 1) begin : g_bits_group
+            wire      take_group_clk;
+            wire      transfer_group_clk;
+            reg [7:0] next_group;
+            reg [7:0] period_group;
+
+            flm_clkgate u_take_gate (
+                .clk         (clk),
+                .enable      (per_take),
+                .test_enable (scan_en),
+                .gated_clk   (take_group_clk)
+            );
+
+            flm_clkgate u_transfer_gate (
+                .clk         (clk),
+                .enable      (transfer),
+                .test_enable (scan_en),
+                .gated_clk   (transfer_group_clk)
+            );
+
+            always @(posedge take_group_clk) begin
+                next_group <= spaced_bits[8*group +: 8];
+            end
+
+            always @(posedge transfer_group_clk) begin
+                period_group <= next_group;
+            end
+
+            assign period_bits[8*group +: 8] = period_group;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Symbol maps

@@ -22,30 +22,38 @@ module flm_outstage #(
 
     // Output register of each lane, loaded at global phase k
     genvar k;
+    genvar group;
     generate
         for (k = 0; k < LANES; k = k + 1) begin : g_lane
             localparam [6:0] LOAD_PHASE = k;
 
-            wire       load = tb_aligned && (tb_phase == LOAD_PHASE);
-            wire       gated_clk;
-            reg [23:0] chip_q;
+            wire        load = tb_aligned && (tb_phase == LOAD_PHASE);
+            wire [23:0] chip_word;
 
-            flm_clkgate u_gate (
-                .clk         (clk),
-                .enable      (load),
-                .test_enable (scan_en),
-                .gated_clk   (gated_clk)
-            );
+            // Three groups of eight bits, each on a gate of its own
+            for (group = 0; group < 3; group = group + 1) begin : g_group
+                wire      gated_clk;
+                reg [7:0] chip_q;
 
-            always @(posedge gated_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    chip_q <= 24'd0;
-                end else begin
-                    chip_q <= lane_chip[24*k+23:24*k];
+                flm_clkgate u_gate (
+                    .clk         (clk),
+                    .enable      (load),
+                    .test_enable (scan_en),
+                    .gated_clk   (gated_clk)
+                );
+
+                always @(posedge gated_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        chip_q <= 8'd0;
+                    end else begin
+                        chip_q <= lane_chip[24*k+8*group +: 8];
+                    end
                 end
+
+                assign chip_word[8*group +: 8] = chip_q;
             end
 
-            assign chip_data[24*k+23:24*k] = chip_q;
+            assign chip_data[24*k+23:24*k] = chip_word;
         end
     endgenerate
 

@@ -15,10 +15,10 @@ read_spef $::env(STAGE_SPEF)
 # Stage registers by name, from the lane RPC register to the output register
 set missing 0
 foreach {stage pattern} {
-    1 {g_lane*u_mac.rpc_bits*}
+    1 {g_lane*u_mac.g_rpc_group*bits*}
     2 {g_lane*u_mac.g_sum*stage_a*}
     3 {g_lane*u_mac.g_sum*stage_b*}
-    4 {g_lane*u_chipmux.chip_*}
+    4 {g_lane*u_chipmux.g_chip_group*bits*}
     5 {u_outstage.g_lane*}
 } {
     set pins [get_pins -quiet -of_objects [get_cells -hierarchical $pattern] -filter "direction == input && name == D"]
