@@ -80,8 +80,23 @@ module flm_chipmux (
     wire [14:0] q_step_two = (index_one == 15'h7FFE) ? q_step_one : next_q(q_step_one);
     wire        on_target  = (pn_index == target);
     wire        one_short  = (index_one == target);
-    wire        start_seek = lt_aligned && enable && !seeking && !locked;
     wire        unlock     = decision_point && !enable;
+
+    // A lane switched off at a decision point transmits the rest of its slot,
+    // so its generators keep stepping to the slot end, and a new lock waits
+    // until then.
+    reg finishing;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            finishing <= 1'b0;
+        else if (!lt_aligned || slot_end)
+            finishing <= 1'b0;
+        else if (locked && unlock)
+            finishing <= 1'b1;
+    end
+
+    wire start_seek = lt_aligned && enable && !seeking && !locked && !finishing;
 
     assign lane_go = enable && locked;
 
@@ -107,10 +122,10 @@ module flm_chipmux (
             seeking    <= 1'b0;
         end else if (locked && unlock) begin
             locked     <= 1'b0;
-        end else if (seeking || locked) begin
+        end else if (seeking || locked || finishing) begin
             if (on_target) begin
                 seeking    <= 1'b0;
-                locked     <= 1'b1;
+                locked     <= !finishing;
             end else if (one_short) begin
                 pn_index   <= index_one;
                 pn_i_state <= i_step_one;
