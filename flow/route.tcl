@@ -13,11 +13,16 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-# Lower layers give up more of their tracks to pin access and the rails.
-set_global_routing_layer_adjustment met1 0.50
-set_global_routing_layer_adjustment met2 0.30
-set_global_routing_layer_adjustment met3 0.20
-set_global_routing_layer_adjustment met4 0.15
+# Each layer keeps the share of its tracks that detailed routing was seen
+# to fill without a violation in the gcells that global routing had found
+# full (99th percentile of scripts/track_usage on runs R05 and R21, the lower
+# of the two): met1 56%, met2 78%, met3 95%, met4 114%. The upper layers pass
+# their track count because the router lays them off the track grid at
+# their least pitch. met4 keeps 5% for the straps' vias.
+set layer_adjustments {met1 0.45 met2 0.20 met3 0.05 met4 0.05}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set antenna_margin 30
 set hold_margin    0.05
@@ -57,7 +62,9 @@ proc inside {net x_low x_high y_low y_high} {
     return 1
 }
 
-set vertical {met2 {0.46 0.30} met4 {0.92 0.15}}
+set vertical [dict create \
+    met2 [list 0.46 [dict get $layer_adjustments met2]] \
+    met4 [list 0.92 [dict get $layer_adjustments met4]]]
 set usage [open $report_dir/5_route.channels.rpt w]
 puts $usage [format "%-6s %-8s %9s %9s %10s %6s %8s %9s %7s" row channel x_low x_high crossings local usable crossing% total%]
 set row_tops [lsort -integer [dict keys $rows]]
