@@ -78,9 +78,9 @@ DR-10  Four 1,024-bit packets at code rate 1/5 need    medium    None. The 512 x
 DR-11  The regions summed to 150 + 416.54 + 600 +      low       The spine takes the height that remains,     floorplan check in CI (regions,
        416.54 + 250 = 1,833 um against a core of                 and the south strip is 240 um                keep-outs, pin sides)
        1,823 um.                                                 (Invermere-FLM Specification, section 4.2).
-DR-12  Revision B's 50% and 55% of 9.688 ns are        low       4.85 ns and 5.33 ns, the stricter reading    revision B's constraints and its
-       4.844 ns and 5.328 ns, not 4.8 ns and 5.3 ns.             (Invermere-FLM Interface, section 1, and     sign-off configuration
-                                                                 Invermere-FLM Specification, section 8).
+DR-12  Revision B's 50% and 55% of 9.688 ns are        low       4.85 ns and 5.33 ns, the stricter reading    run record E01 Revision B ECO
+       4.844 ns and 5.328 ns, not 4.8 ns and 5.3 ns.             (Invermere-FLM Interface, section 1, and     (sign-off judged 4.85 and 5.33 ns
+                                                                 Invermere-FLM Specification, section 8).     and met them at ss and ff)
 DR-13  The RPC fan-out reaches about 2.7 mm and a      low       Both wires are budgeted at their length,     placed setup report of the RPC
        chip output up to 3.4 mm, more than their                 chip pins lie below their lanes, and the     stages (stage 0 to 1 and 4 to 5)
        stages allowed for.                                       RPC bus keeps to the middle channel
