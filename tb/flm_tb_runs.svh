@@ -1118,9 +1118,6 @@
   // switch: lanes switched off, and on again after their decision point
   // ==========================================================================
 
-  // The RTL fails this run. It stops the PN generator at the decision point,
-  // so the last 47 chips of slot 1 are spread with a frozen PN chip. The run
-  // stays out of the sign-off list until the RTL is fixed.
 
   task automatic run_switch();
     int quiet;
