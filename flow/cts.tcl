@@ -377,13 +377,17 @@ dict for {inst net} $sram_clocks {
 # Tap trim
 # ------------------------------------------------------------------------------
 # The taps' trees differ in depth with their pin counts and spans, and the strip
-# taps sit at the end of longer wires. Each round times the latest register
-# below every tap, and a tap that comes out earlier than the latest by more than
-# the tolerance gets one more buffer ahead of it. A round's buffer adds about
-# 0.2 ns at ss_100C_1v60.
-set trim_cell      sky130_fd_sc_hd__clkbuf_4
-set trim_tolerance 0.25
-set trim_rounds    8
+# taps sit at the end of longer wires. Each round times the registers below
+# every tap and takes the middle of their earliest and latest arrival. The
+# target is the latest middle of the first round. A tap whose middle lies a
+# whole trim buffer (about 0.16 ns at ss_100C_1v60) or more below the target
+# gets one more buffer ahead of it; one that lies less, but more than the fine
+# step below, has its last trim buffer made one size weaker. No tap is pushed
+# past the target, so the target holds from round to round.
+set trim_sizes  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set trim_step   0.16
+set fine_step   0.05
+set trim_rounds 10
 
 proc tap_registers {net} {
     set pins {}
@@ -405,42 +409,66 @@ proc tap_registers {net} {
     return $pins
 }
 
+proc tap_middles {tap_pins} {
+    set middles {}
+    dict for {name pins} $tap_pins {
+        set early 1e9
+        set late  -1e9
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && $arrival < 1e6} {
+                set early [expr {min($early, $arrival)}]
+                set late  [expr {max($late, $arrival)}]
+            }
+        }
+        dict set middles $name [expr {($early + $late) / 2}]
+    }
+    return $middles
+}
+
 set ::clock_tree_built 1
 read_constraints
 set tap_pins {}
 dict for {name inst} $tap_cells {
     dict set tap_pins $name [get_pins [tap_registers [output_net $inst]]]
 }
+set trims {}
 for {set round 1} {$round <= $trim_rounds} {incr round} {
     estimate_parasitics -placement
-    set latest {}
-    dict for {name pins} $tap_pins {
-        set worst 0.0
-        foreach pin $pins {
-            set arrival [get_property $pin arrival_max_rise]
-            if {[string is double -strict $arrival] && $arrival < 1e6 && $arrival > $worst} {
-                set worst $arrival
+    set middles [tap_middles $tap_pins]
+    if {$round == 1} {
+        set target [tcl::mathfunc::max {*}[dict values $middles]]
+    }
+    set changes 0
+    dict for {name middle} $middles {
+        set gap  [expr {$target - $middle}]
+        set tap  [dict get $tap_cells $name]
+        if {$gap >= $trim_step} {
+            set feed [[$tap findITerm A] getNet]
+            $tap setDoNotTouch 0
+            $feed setDoNotTouch 0
+            set buffer [trunk_buffer clk_trim_${name}_$round [lmap value [$tap getLocation] {expr {$value / 1000.0}}] \
+                [list [input_pin $tap]] [lindex $trim_sizes 0]]
+            $feed setDoNotTouch 1
+            $tap setDoNotTouch 1
+            $buffer setDoNotTouch 1
+            [output_net $buffer] setDoNotTouch 1
+            dict set trims $name $buffer
+            incr changes
+        } elseif {$gap >= $fine_step && [dict exists $trims $name]} {
+            set buffer [dict get $trims $name]
+            set size [lsearch $trim_sizes [[$buffer getMaster] getName]]
+            if {$size < [llength $trim_sizes] - 1} {
+                $buffer setDoNotTouch 0
+                $buffer swapMaster [[ord::get_db] findMaster [lindex $trim_sizes [expr {$size + 1}]]]
+                $buffer setDoNotTouch 1
+                incr changes
             }
         }
-        dict set latest $name $worst
     }
-    set target [tcl::mathfunc::max {*}[dict values $latest]]
-    set early [dict filter $latest script {name arrival} {expr {$arrival < $target - $trim_tolerance}}]
-    puts [format "tap trim: round %d, latest %.3f ns, earliest tap %.3f ns, %d taps early" $round $target \
-        [tcl::mathfunc::min {*}[dict values $latest]] [dict size $early]]
-    if {[dict size $early] == 0} break
-    dict for {name arrival} $early {
-        set tap  [dict get $tap_cells $name]
-        set feed [[$tap findITerm A] getNet]
-        $tap setDoNotTouch 0
-        $feed setDoNotTouch 0
-        set buffer [trunk_buffer clk_trim_${name}_$round [list {*}[lmap value [$tap getLocation] {expr {$value / 1000.0}}]] \
-            [list [input_pin $tap]] $trim_cell]
-        $feed setDoNotTouch 1
-        $tap setDoNotTouch 1
-        $buffer setDoNotTouch 1
-        [output_net $buffer] setDoNotTouch 1
-    }
+    puts [format "tap trim: round %d, target %.3f ns, middles %.3f to %.3f ns, %d changes" $round $target \
+        [tcl::mathfunc::min {*}[dict values $middles]] [tcl::mathfunc::max {*}[dict values $middles]] $changes]
+    if {$changes == 0} break
     detailed_placement
 }
 
