@@ -541,36 +541,60 @@ largest core that LANES = 8 allows (section 7.1) the segment is 1.247 mm.
 5.1 Core clock
 --------------
 
-clk enters at the middle of the north edge. A buffered trunk carries it to a
-root buffer at the centre of the core, and a balanced tree from the root
-reaches every sink. The middle of the north edge lies over channel 2, so the
-trunk runs 869 um straight down the channel to the centre of the spine. With
-an odd number of columns the middle would lie over a macro, and the trunk
-would turn into the nearest channel.
+clk enters at the middle of the north edge. A trunk of clkbuf_16 cells,
+placed by the clock tree script, carries it down channel 2 to the centre of
+the spine and along the spine as an H-tree to the middle of each pair of
+columns. There a column buffer of each column drives the taps of that column.
+Each column has a register tap in the north and one in the south half of the
+spine, one in each strip where the strip holds registers, and a gate tap
+beside each register tap. Every tap is reached through the same five cells.
+The tree builder grows a tree below each tap from the clock pins nearest to
+it, and the SRAM clock pins join the nearest leaf net after the build. The
+trunk wires are routed on met3 and met4 at twice the width and spacing.
 
-The farthest sinks are at the corners of the core, 1,738 + 869 = 2.61 mm from
-the centre. The tree reaches the strips through the channels. Its sinks are
-about 25,000 flip-flops and the clk0 pins of the SRAMs, which lie on the short
-edges in channels 1 and 3. The tree has one level of clock gating. Every
-flm_clkgate cell is a leaf of the balanced distribution and drives only local
-buffers and flip-flops, never another gate.
+The level count follows from the stage delay of clkbuf_16 at ss_100C_1v60.
+The cell takes about 0.17 ns unloaded and about 1.1 ns more per pF, and a
+trunk wire at double width carries about 0.25 fF per um. A stage that drives
+870 um takes about 0.6 ns with its wire, and one that drives 435 um about
+0.5 ns. Wire resistance adds under 20 ps at these lengths, so a longer
+segment costs far less than an extra stage. The trunk therefore has one stage
+for each halving of the distance, as follows.
 
-Insertion delay is budgeted at ss_100C_1v60 as follows. The figures are
-estimates until the routed layout is measured.
+========================  ===========  =========  =========
+Stage                     Drives       Measured   Cells
+========================  ===========  =========  =========
+Root, at the pin          869 um       0.45 ns    1
+Spine centre              870 um       0.61 ns    2
+Spine quarter             435 um       0.57 ns    4
+Column                    up to 1 mm   0.57 ns    up to 24
+Tap                       tree root    0.2 to     up to 50
+                                       0.4 ns
+========================  ===========  =========  =========
 
-=================================  ==============  ======
-Segment                            Length          Budget
-=================================  ==============  ======
-Pin to root buffer (trunk)         0.87 mm         0.7 ns
-Root to regional buffers           up to 2.61 mm   1.7 ns
-Clock gate                                         0.5 ns
-Local buffers and wire to sinks    about 150 um    1.1 ns
-Total                                              4.0 ns
-=================================  ==============  ======
+The figures are from the layout of run R09 at ss_100C_1v60 with the 5% late
+derate. The trees below the taps add three levels, about 1.1 ns.
 
-The budget leaves 0.5 ns under the limit of 4.5 ns. Ungated sinks are
-balanced to the gated ones. Skew between any two clk sinks, the SRAM clock
-pins included, is held to 0.6 ns at both corners.
+Every RTL clock gate drives one group of at most nine flip-flops without a
+buffer. Before the trunk is built each gate is moved to the middle of its
+group, and the group is drawn in round it to a tenth of its spread, so that
+the gate's load stays near that of a leaf buffer. The gate taps' trees come
+out one level shallower than the register taps' trees, which makes up for
+the gate itself.
+
+The taps' trees still differ in depth with their pin counts and spans, and
+the strip taps lie at the end of longer column wires. A trim step after the
+build therefore times the latest register below each tap. A tap that is
+earlier than the latest by more than 0.15 ns gets one clkbuf_4 ahead of it,
+about 0.2 ns, and the step repeats until no tap is early. The insertion delay
+is thus set by the latest tap, and the spread by the trim tolerance, the
+trees' own skew and the difference between the estimate and the extracted
+wires.
+
+Insertion delay is budgeted at 4.0 ns at ss_100C_1v60, under the limit of
+4.5 ns. Skew between any two clk register pins is held to 0.6 ns at both
+corners. The SRAM clock pins are timed on the same tree. Their read data
+arrives after the falling edge and is registered on the next rising edge,
+so that path has half a cycle, and its slack is read on the routed layout.
 
 5.2 APB clock and shift mode
 ----------------------------
