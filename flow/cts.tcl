@@ -70,6 +70,7 @@ proc gate_loads {inst} {
 
 set clock_gates {}
 set large_gates {}
+set small_gates {}
 foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
     lappend clock_gates $inst
@@ -79,6 +80,7 @@ foreach inst [$block getInsts] {
         lappend large_gates $inst
         continue
     }
+    lappend small_gates $inst
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
@@ -86,14 +88,19 @@ foreach inst [$block getInsts] {
         incr sum_x $x
         incr sum_y $y
     }
-    set middle_x [expr {$sum_x / [llength $loads]}]
-    set middle_y [expr {$sum_y / [llength $loads]}]
-    $inst setLocation $middle_x $middle_y
-    foreach iterm $loads {
+    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+}
+detailed_placement
+
+# The gate may land some way from the middle where the rows are full, so the
+# group closes up round the gate's legal place.
+foreach inst $small_gates {
+    lassign [$inst getLocation] gate_x gate_y
+    foreach iterm [gate_loads $inst] {
         set register [$iterm getInst]
         lassign [$register getLocation] x y
-        $register setLocation [expr {round($middle_x + $group_shrink * ($x - $middle_x))}] \
-                              [expr {round($middle_y + $group_shrink * ($y - $middle_y))}]
+        $register setLocation [expr {round($gate_x + $group_shrink * ($x - $gate_x))}] \
+                              [expr {round($gate_y + $group_shrink * ($y - $gate_y))}]
     }
 }
 detailed_placement
