@@ -48,14 +48,15 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Clock gates beside their registers
 # ------------------------------------------------------------------------------
-# Each gate of the RTL drives one group of at most eight flip-flops. The gate
+# Each gate of the RTL drives one group of at most nine flip-flops. The gate
 # moves to the middle of its group, and the group closes up round it to a
 # tenth of its spread, so that the gate drives the group without a buffer and
 # takes about as long as a leaf buffer with its cluster. A larger group (the
 # APB slave's) keeps its place and gets a tree. The gates stay as they are,
 # without copies.
-set group_limit  8
+set group_limit  9
 set group_shrink 0.1
+set group_reach  40
 
 proc gate_loads {inst} {
     foreach iterm [$inst getITerms] {
@@ -66,6 +67,18 @@ proc gate_loads {inst} {
             }]
         }
     }
+}
+
+proc load_middle {inst} {
+    set loads [gate_loads $inst]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
 set clock_gates {}
@@ -81,29 +94,38 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend small_gates $inst
-    set sum_x 0
-    set sum_y 0
+    lassign [load_middle $inst] middle_x middle_y
+    $inst setLocation $middle_x $middle_y
     foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+        set register [$iterm getInst]
+        lassign [$register getLocation] x y
+        $register setLocation [expr {round($middle_x + $group_shrink * ($x - $middle_x))}] \
+                              [expr {round($middle_y + $group_shrink * ($y - $middle_y))}]
     }
-    $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
 }
 detailed_placement
 
-# The gate may land some way from the middle where the rows are full, so the
-# group closes up round the gate's legal place.
+# Where the rows are full, legalisation can move a group some way from its
+# gate, so each gate moves once more to the middle of its legal group.
+foreach inst $small_gates {
+    $inst setLocation {*}[load_middle $inst]
+}
+detailed_placement
+
+# A gate still far from its group gets a buffer from the tree builder.
+set far_gates 0
 foreach inst $small_gates {
     lassign [$inst getLocation] gate_x gate_y
     foreach iterm [gate_loads $inst] {
-        set register [$iterm getInst]
-        lassign [$register getLocation] x y
-        $register setLocation [expr {round($gate_x + $group_shrink * ($x - $gate_x))}] \
-                              [expr {round($gate_y + $group_shrink * ($y - $gate_y))}]
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $group_reach * 1000} {
+            lappend large_gates $inst
+            incr far_gates
+            break
+        }
     }
 }
-detailed_placement
+puts "clock gates: [llength $small_gates] drive their groups, $far_gates of them from over $group_reach um away"
 
 # ------------------------------------------------------------------------------
 # Clock trunk
