@@ -51,12 +51,11 @@ foreach inst [$block getInsts] {
 # Each gate of the RTL drives one group of at most nine flip-flops. The gate
 # moves to the middle of its group, and the group closes up round it to a
 # tenth of its spread, so that the gate drives the group without a buffer and
-# takes about as long as a leaf buffer with its cluster. A larger group (the
-# APB slave's) keeps its place and gets a tree. The gates stay as they are,
-# without copies.
+# takes about as long as a leaf buffer with its cluster. The gates stay as
+# they are, without copies.
 set group_limit  9
 set group_shrink 0.1
-set group_reach  40
+set group_reach  80
 
 proc gate_loads {inst} {
     foreach iterm [$inst getITerms] {
@@ -112,7 +111,9 @@ foreach inst $small_gates {
 }
 detailed_placement
 
-# A gate still far from its group gets a buffer from the tree builder.
+# A gate still far from its group gets a buffer from the tree builder. At
+# 80 um from its farthest register the gate drives about 40 fF, 0.24 ns of
+# slew at ss_100C_1v60 and about 0.15 ns at the typical corner.
 set far_gates 0
 foreach inst $small_gates {
     lassign [$inst getLocation] gate_x gate_y
