@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ===============================================
-R07 to R10 Designed Clock Trunk and Tap Trim
+R07 to R14 Designed Clock Trunk and Tap Trim
 ===============================================
 
 R05 (commit ``9f92117``) missed the clock targets with the stock tree built
@@ -17,9 +17,11 @@ and 588 mm of clock wire, and ``clk reaches a clock gate or divider 1714.8 ps
 before its last register``.
 
 The runs below replace that tree with the structure of the specification's
-clocking section, in four steps. R07 and R08 ran on working trees between
-commits ``16f7274`` and ``94f8d30``, R09 on ``94f8d30`` and R10 on
-``5403806``, each at 8 threads. The clock figures come from the project's
+clocking section. R07 and R08 ran on working trees between commits
+``16f7274`` and ``94f8d30``, R09 on ``94f8d30`` and R10 on ``94f8d30`` with
+the trim of ``5403806``. R11 to R14 are whole flows from synthesis at commits
+``5403806``, ``7cede24``, ``d251b98`` and ``ec62594``, with the global route
+settings of commit ``3912b90``. Each ran at 8 threads. The clock figures come from the project's
 clock check on the routed layout, at ss_100C_1v60 with the 5% late derate
 and at ff_n40C_1v95.
 
@@ -48,6 +50,19 @@ tree builder grows the trees below the taps only.
 * R10: the trim aligns the middle of each tap's earliest and latest register
   with a fixed target, one buffer for each whole step of 0.16 ns and weaker
   sizes of the last buffer for the fine steps (commit ``5403806``).
+* R11: R10's tree with the new global route settings. Sign-off's clocks check
+  on R09 had failed the clock-pin slew at tt_025C_1v80 on 16 of 24,498 pins
+  (160.8 ps against 150 ps), gain entries whose gate legalisation had left
+  about 100 um from its group. R11 had 8 such pins at 0.30 ns at ss.
+* R12: the groups close up round the gates' legal places (commit
+  ``7cede24``). Legalisation then moved some groups away instead, and 24 pins
+  kept 0.28 to 0.31 ns at ss.
+* R13: the gates move once more to their legal groups, and a gate still over
+  40 um from a register is buffered (commit ``d251b98``). 107 gates were, and
+  their later branches raised the trim target from 3.97 to 4.27 ns, so the
+  run was stopped after the clock tree step.
+* R14: the limit is 80 um, where a gate drives about 40 fF (commit
+  ``ec62594``). One gate is buffered.
 
 The trim of R10 at the clock tree stage, from the flow's log:
 
@@ -72,15 +87,23 @@ R07     4.701 ns    1.352 ns    1.675 ns    0.462 ns    +0.070 ns   +0.081 ns   
 R08     4.483 ns    1.348 ns    1.618 ns    0.480 ns    +0.226 ns   +0.082 ns   6,972
 R09     4.260 ns    0.603 ns    1.553 ns    0.238 ns    -0.056 ns   +0.083 ns   8,211
 R10     4.371 ns    0.545 ns    1.558 ns    0.180 ns    +0.042 ns   +0.081 ns   8,002
+R11     4.325 ns    0.460 ns    1.550 ns    0.158 ns    +0.244 ns   +0.081 ns   996
+R12     n/a         n/a         n/a         n/a         +0.182 ns   +0.083 ns   1,209
+R14     4.298 ns    0.344 ns    1.567 ns    0.146 ns    +0.331 ns   +0.081 ns   1,338
 ======  ==========  ==========  ==========  ==========  ==========  ==========  ========
 
-R10 meets the limits of 4.5 ns and 0.6 ns at both corners, over the 4.0 ns
-budget of the specification by 0.37 ns. Its check lines:
+R10 and later runs meet the limits of 4.5 ns and 0.6 ns at both corners.
+R14 is over the 4.0 ns budget of the specification by 0.30 ns. Its check
+lines:
 
 ::
 
-    ss     func   clk    registers 24412     4.371     3.462     0.545     0.909
-    ff     func   clk    registers 24412     1.558     1.247     0.180     0.311
+    ss     func   clk    registers 24412     4.298     3.578     0.344     0.721
+    ff     func   clk    registers 24412     1.567     1.286     0.146     0.281
+
+The clock-pin slew of R14 at ss_100C_1v60 is 0.273 ns at most, on the eight
+registers of one gain entry, and under 0.24 ns elsewhere. R12 was not taken
+to the clock check, since its slews already ruled it out.
 
 The trunk's stage delays on R09's layout, from the flow's timing report at
 ss_100C_1v60: root 0.449 ns, spine centre 0.610 ns, spine quarter 0.566 ns,

@@ -21,15 +21,26 @@ R01    a8ade4f     synthesis    n/a         n/a         n/a         n/a         
 R02    99fdcd8     GDS          +0.115 ns   0           +0.109 ns   42,164       0      6.118 mm2   r02_first_layout
 R03    99fdcd8     clock tree   +0.40 ns    0           +0.13 ns    n/a          n/a    6.118 mm2   r03_clock_skew_bound
 R04a   4b80aca     GDS          +0.134 ns   0           +0.088 ns   35,930       0      6.118 mm2   r04_lane_order
-R04b   6c0fea5     GDS          -0.765 ns   -11.844 ns  +0.075 ns   not read     0      6.118 mm2   r04_lane_order
+R04b   6c0fea5     GDS          -0.765 ns   -11.844 ns  +0.075 ns   not kept     0      6.118 mm2   r04_lane_order
 R04c   ff28ddf     GDS          +0.134 ns   0           +0.088 ns   35,930       0      6.118 mm2   r04_lane_order
-R05    9f92117     GDS          +0.192 ns   0           +0.096 ns   not read     0      6.118 mm2   r05_scan_port_net
-R06    9f92117+    GDS          +0.033 ns   0           +0.100 ns   not read     0      6.118 mm2   r06_clock_gate_clones
+R05    9f92117     GDS          +0.192 ns   0           +0.096 ns   32,770       0      6.118 mm2   r05_scan_port_net
+R06    9f92117+    GDS          +0.033 ns   0           +0.100 ns   not kept     0      6.118 mm2   r06_clock_gate_clones
+R07    16f7274+    GDS          +0.070 ns   0           +0.081 ns   19,802       0      6.118 mm2   r07_clock_trunk
+R08    16f7274+    GDS          +0.226 ns   0           +0.082 ns   6,972        0      6.118 mm2   r07_clock_trunk
+R09    94f8d30     GDS          -0.056 ns   -0.056 ns   +0.083 ns   8,211        0      6.118 mm2   r07_clock_trunk
+R10    94f8d30+    GDS          +0.042 ns   0           +0.081 ns   8,002        0      6.118 mm2   r07_clock_trunk
+R11    5403806     GDS          +0.244 ns   0           +0.081 ns   996          0      6.118 mm2   r07_clock_trunk
+R12    7cede24     GDS          +0.182 ns   0           +0.083 ns   1,209        0      6.118 mm2   r07_clock_trunk
+R13    d251b98     clock tree   n/a         n/a         n/a         n/a          n/a    6.118 mm2   r07_clock_trunk
+R14    ec62594     GDS          +0.331 ns   0           +0.081 ns   1,338        0      6.118 mm2   r07_clock_trunk
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
 skew bound that was kept. R06 ran on an uncommitted change of the tree
-settings, which was rejected.
+settings, which was rejected. The route logs of R04b and R06 were not kept,
+so their overflow cannot be read any more; R05's is the last line of its
+global route log. R07, R08 and R10 ran on working trees after the commit
+named (see their record). R13 was stopped after the clock tree step.
 
 The sign-off runs are listed below.
 
