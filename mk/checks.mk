@@ -133,12 +133,12 @@ check-equiv-failure: $(FLOW_DIR)/6_final.v
 # ------------------------------------------------------------------------------
 # Revision B window on the south edge
 # ------------------------------------------------------------------------------
-REVB_DIR := $(CHECKS_DIR)/revb_window
+WINDOW_DIR := $(CHECKS_DIR)/revb_window
 
 check-revb-window: $(FLOW_DIR)/6_final.def
-	rm -rf $(REVB_DIR) && mkdir -p $(REVB_DIR)
-	cp $< $(REVB_DIR)/6_final.def
-	scripts/check_revb_window --def $(REVB_DIR)/6_final.def --floorplan flow/floorplan.tcl | tee $(REVB_DIR)/revb_window.log
+	rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
+	cp $< $(WINDOW_DIR)/6_final.def
+	scripts/check_revb_window --def $(WINDOW_DIR)/6_final.def --floorplan flow/floorplan.tcl | tee $(WINDOW_DIR)/revb_window.log
 
 check-revb-window-failure:
 	! scripts/check_revb_window --def tests/cases/revb_window_pin.def --floorplan flow/floorplan.tcl | tee $(CHECKS_DIR)/revb_window_failure.log
