@@ -198,8 +198,8 @@ for {set bit 0} {$bit < $samp_bits} {incr bit} {
     set port     [$block findBTerm "samp_out\[$bit\]"]
     set port_net [$port getNet]
     set driver   [driver_of $port_net]
-    if {$driver eq "NULL" || [repeater_kind [$driver getInst]] ne "buffer"} {
-        error "revb: samp_out\[$bit\] is not driven by a buffer"
+    if {$driver eq "NULL"} {
+        error "revb: samp_out\[$bit\] is not driven"
     }
 
     # back to the flip-flop
@@ -283,6 +283,14 @@ for {set bit 0} {$bit < $samp_bits} {incr bit} {
     set flop [lindex $flops $bit]
     set port [$block findBTerm "samp_out\[$bit\]"]
     set net  [[output_of $flop] getNet]
+
+    # A flip-flop that drove its pin without a repeater keeps its net, and
+    # the pin gets one of its own for the new chain.
+    if {[$port getNet] eq $net} {
+        set port_net [odb::dbNet_create $block "samp_out_port_$bit"]
+        $port disconnect
+        $port connect $port_net
+    }
 
     set box    [$flop getBBox]
     set from_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
