@@ -153,6 +153,8 @@ routing              pass      6 of 6
 antenna              pass      1 of 1
 grid                 pass      7 of 7
 macros               pass      7 of 7
+lvs                  pass      10 of 10, the SRAMs as black boxes
+drc                  not done  stopped after an hour, about 60% through the deck
 ===================  ========  ===================================================
 
 .. code-block:: text
@@ -168,6 +170,7 @@ macros               pass      7 of 7
     PASS  equiv        6 of 6 items passed, 300 s
     PASS  rtl          6 of 6 items passed, 1408 s
     PASS  routing      6 of 6 items passed, 1674 s
+    PASS  lvs          10 of 10 items passed, 2470 s
 
 5 Open Items
 ============
@@ -176,7 +179,8 @@ The clocks check fails on the port register skew of the base layout's clock
 tree, which the ECO must not change. signoff/pending lists that miss for flm
 only, so revision B's run fails on it rather than leaving it open.
 
-Not run on this layout: drc and lvs, the function group (lock, design,
+The drc check was stopped before its end, so the GDS of revision B is not
+yet known to be clean. Not run on this layout: the function group (lock, design,
 bench, coverage, mutants, gatesim), which does not depend on it since the
 RTL is unchanged, and power, ir, rebuilt, levels, goals and record. The
 timing checks extracted the layout themselves, but the corners and
