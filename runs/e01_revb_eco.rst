@@ -175,15 +175,17 @@ drc                  not done  stopped after an hour, about 60% through the deck
 5 Open Items
 ============
 
-The clocks check fails on the port register skew of the base layout's clock
-tree, which the ECO must not change. signoff/pending lists that miss for flm
-only, so revision B's run fails on it rather than leaving it open.
+The clocks check fails on the port register skew of R05's clock tree, which
+the ECO must not change. The same item failed in S02 on that tree.
+signoff/pending named it for flm only at the time, so revision B's run
+failed on it rather than leaving it open. A later base layout with another
+tree needs the ECO and this check run again.
 
 The drc check was stopped before its end, so the GDS of revision B is not
-yet known to be clean. Not run on this layout: the function group (lock, design,
-bench, coverage, mutants, gatesim), which does not depend on it since the
-RTL is unchanged, and power, ir, rebuilt, levels, goals and record. The
-timing checks extracted the layout themselves, but the corners and
-parasitics checks were not judged. The project's clock insertion check was
-not run either, because its make target reads only the base folder. The tree
-is frozen, so it would repeat R05's figures.
+yet known to be clean. Not run on this layout: the function group (lock,
+design, bench, coverage, mutants, gatesim), which does not depend on it
+since the RTL is unchanged, and power, ir, rebuilt, levels, goals and
+record. The timing checks extracted the layout themselves, but the corners
+and parasitics checks were not judged. The project's clock insertion check
+was not run either, because its make target reads only the base folder. The
+tree is frozen, so it would repeat R05's figures.
