@@ -4,7 +4,7 @@
 .. ============================================================================
 
 ======================================
-R24 to R26 Layer Adjustments by Usage
+R24 to R28 Layer Adjustments by Usage
 ======================================
 
 With lane logic out of the south strip (R21), global routing still
@@ -70,7 +70,12 @@ Final hold WNS           +0.076 ns    n/a          n/a          +0.073 ns
 Router violations        0            n/a          n/a          0
 =======================  ===========  ===========  ===========  ===========
 
-R25 placed worse and overflowed more, so its density was not taken.
+R25 placed worse and overflowed more, so its density was not taken. R27
+repeated R24's global route on R26's database with up to 100 congestion
+rounds in place of the router's early end. It stopped after 26 rounds at
+the same 559 tracks, so the setting was not taken. R28 made the first
+global placement routability driven. Its placed DEF came out identical to
+R26's, and so did its overflow.
 
 4 Result
 ========
@@ -104,7 +109,20 @@ Slew, capacitance, fanout       no violation (flow report)
 Merged mcon cuts                none (``scripts/check_mcon``)
 ==============================  ====================================
 
-5 Not checked
+5 Sign-off DRC
+==============
+
+The sign-off command ran its DRC alone on R26's GDS (run S20, 92 minutes),
+with the cell cut obstructions of record R22 in the flow. It printed these
+lines, and its marker database holds no item.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 5540 s
+            note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+
+6 Not checked
 =============
 
 R26's timing, clocks, LVS and the other sign-off checks were not run. The clock tree
