@@ -85,7 +85,7 @@ reason = "Held APB address and write data, stable while the synchronized request
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.result_rdata_q", "u_apb.result_err_q"]
+from   = ["u_apb.g_result_group[*].rdata", "u_apb.result_err_q"]
 reason = "Core read data and error, stable while the synchronized core state reads done."
 
 # ------------------------------------------------------------------------------
