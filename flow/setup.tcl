@@ -73,11 +73,13 @@ set_extraction_rules_file $::env(RCX_MAX)
 # a crossing.
 # The slew limit keeps a tenth in hand for sign-off's own extraction, which
 # read up to 9% more on long repaired nets.
+# scan_mode is left free as well, since a constant net has no slew in the
+# timer and was left unbuffered, where sign-off read 1.025 ns on it (S03).
 proc read_constraints {} {
     global flow_dir
     read_sdc $flow_dir/../constraints/flm_func.sdc
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
     set_max_transition 0.9 [current_design]
 }
 
