@@ -255,10 +255,12 @@ model:
 function:
 	$(SIGNOFF) run signoff/flm.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function -j $(SIGNOFF_JOBS)
 
-ci: ci-flow final check-equiv check-revb-window function
+ci: ci-flow final check-equiv check-revb-window ci-revb function
 
-signoff: final checks
+# Both revisions, the base first and revision B from its routed database
+signoff: final checks ci-revb
 	$(SIGNOFF) run signoff/flm.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/flm_revb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 
 # Setup slack of each RPC pipeline stage at the slow corner
 rpc-stages: $(FLOW_DIR)/6_final.odb
