@@ -337,9 +337,13 @@ foreach inst [concat $trunk_cells [dict values $tap_cells]] {
 
 # Trees behind the large gates first, then those of the gates' taps with
 # larger clusters, then those of the registers' taps and the APB clock.
+# An empty list would have the builder grow a tree on every clock, so the
+# call is left out when no gate needs one.
 set gate_nets [lmap inst $large_gates {[output_net $inst] getName}]
-clock_tree_synthesis -clk_nets $gate_nets -root_buf $gate_root_cell -buf_list $tree_cells \
-    -sink_clustering_size $cluster_size -max_sink_slew $sink_slew -no_gate_clones
+if {[llength $gate_nets] > 0} {
+    clock_tree_synthesis -clk_nets $gate_nets -root_buf $gate_root_cell -buf_list $tree_cells \
+        -sink_clustering_size $cluster_size -max_sink_slew $sink_slew -no_gate_clones
+}
 clock_tree_synthesis -clk_nets [dict get $tap_nets gates] -root_buf $root_cell -buf_list $tree_cells \
     -sink_clustering_size $gate_cluster_size -max_sink_slew $sink_slew -no_gate_clones
 clock_tree_synthesis -clk_nets [concat [dict get $tap_nets registers] pclk] -root_buf $root_cell -buf_list $tree_cells \
