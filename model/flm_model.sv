@@ -362,12 +362,27 @@ package flm_model_pkg;
       ln.offset_register = int'(value[24:16]);
       // A lane switched off keeps its lock, and its offset, until its next
       // decision point. Switched on again before that, it never relocks.
+      // Switched on in the chips after that point while its slot is still
+      // on air, it starts locking at the slot end with the offset it then
+      // holds.
       if (new_enable && !ln.enable && aligned && !ln.locking) begin
         ln.locking = 1;
-        ln.lock_start = g_end;
+        ln.lock_start = finishing_slot_end(k, g_end);
+        ln.offset_used = ln.offset_register;
+      end else if (new_enable && ln.locking && g_end < ln.lock_start) begin
         ln.offset_used = ln.offset_register;
       end
       ln.enable = new_enable;
+    endfunction
+
+    // End of the slot that lane k still transmits after its decision point
+    // in cycle g, or g itself
+    function longint finishing_slot_end(int k, longint g);
+      longint slot;
+      slot = (g - k) / SLOT_CYCLES;
+      if (g < k || (g - k) % SLOT_CYCLES < CHIP_CYCLES * DECISION_CHIP || !lane[k].slot_transmitted(slot))
+        return g;
+      return SLOT_CYCLES * (slot + 1) + k;
     endfunction
 
     function void check_decision_free(int k, longint g_start, longint g_end, string what);
