@@ -1138,10 +1138,13 @@
     wait_g(slot_start(1) + CHIP_CYCLES * 1000);
     for (int k = 0; k < lanes; k++)
       write_lane_ctrl(k, 1'b0, model.lane[k].offset_register);
+    // Lane 0 gets a second offset before the slot end, where its lock starts.
     for (int k = 0; k < quiet; k++) begin
       chip = 1 + 45 * k / (quiet - 1);
       wait_g(decision(2, k) + CHIP_CYCLES * chip - 10);
       write_lane_ctrl(k, 1'b1, int'($urandom % 512));
+      if (k == 1)
+        write_lane_ctrl(0, 1'b1, (model.lane[0].offset_register + 100) % 512);
     end
 
     wait_g(slot_start(3) + CHIP_CYCLES * 700);
