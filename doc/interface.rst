@@ -200,13 +200,14 @@ does not relock.
 
 A slot that a lane has begun to transmit is always completed. A lane that is
 switched off before the decision point of slot n transmits every chip of slot
-n - 1, the 47 chips from the decision point to the slot end included, with
-the PN offset of that slot, and emits (0, 0) through slot n. It unlocks at the
+n - 1, the 47 chips from the decision point to the slot end included, with the
+PN offset of that slot, and emits (0, 0) through slot n. It unlocks at the
 decision point, and its PN generators keep stepping to the slot end. If ENABLE
 is set again in those 47 chips, locking starts at the slot end with the offset
-then in LANE_CTRL, and the last chips of slot n - 1 keep the old offset. Slot n stays idle, because the lane
-was off at its decision point, and slot n + 1 is transmitted with the new
-offset, since the lock ends long before the decision point of slot n + 1.
+then in LANE_CTRL, and the last chips of slot n - 1 keep the old offset. Slot
+n stays idle, because the lane was off at its decision point, and slot n + 1
+is transmitted with the new offset, since the lock ends long before the
+decision point of slot n + 1.
 
 5 Packet Store
 ==============
