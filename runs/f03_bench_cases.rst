@@ -57,8 +57,11 @@ each lane differed from the model, as in this line of the log.
 
     lane 1 chip 4049: expected (32, 384), observed (-384, 32)
 
-Commit ``7c8753e`` keeps the generators stepping to the slot end, and the run
-passes on it in both simulators. It is not yet among the sign-off runs.
+Commit ``7c8753e`` keeps the generators stepping to the slot end and starts
+a new lock only there. Since commit ``741601a`` the run also gives lane 0 a
+second offset between its new enable and the slot end, which slot 3 must
+use, and it passes on that RTL in both simulators. It is not yet among the
+sign-off runs.
 
 The new read-back of every gain entry found a fault of the bench. A gain
 write in the first pclk cycle after presetn that took effect had not been
