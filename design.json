@@ -48,7 +48,8 @@
       "+test=cutoff",
       "+test=errors",
       "+test=sync",
-      "+test=registers"
+      "+test=registers",
+      "+test=switch"
     ]
   },
   "spec": [
