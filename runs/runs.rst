@@ -33,6 +33,8 @@ R11    5403806     GDS          +0.244 ns   0           +0.081 ns   996         
 R12    7cede24     GDS          +0.182 ns   0           +0.083 ns   1,209        0      6.118 mm2   r07_clock_trunk
 R13    d251b98     clock tree   n/a         n/a         n/a         n/a          n/a    6.118 mm2   r07_clock_trunk
 R14    ec62594     GDS          +0.331 ns   0           +0.081 ns   1,338        0      6.118 mm2   r07_clock_trunk
+R15    7190445     GDS          +0.251 ns   0           +0.085 ns   1,580        0      6.118 mm2   r07_clock_trunk
+R16    bdc2e6a     GDS          +0.119 ns   0           +0.084 ns   1,192        0      6.118 mm2   r07_clock_trunk
 R20    11ff4ab     detail rte   +0.192 ns   0           +0.103 ns   32,005       0      6.118 mm2   r20_south_strip_overflow
 R21    11ff4ab+    GDS          +0.134 ns   0           +0.076 ns   4,819        0      6.118 mm2   r20_south_strip_overflow
 R22    99fdcd8     GDS          +0.115 ns   0           +0.109 ns   42,164       0      6.118 mm2   r22_mcon_cuts
@@ -43,6 +45,8 @@ R26    3912b90     GDS          +0.334 ns   0           +0.073 ns   559         
 R27    3912b90+    global rte   n/a         n/a         n/a         559          n/a    6.118 mm2   r24_layer_adjustments
 R28    3912b90+    global rte   n/a         n/a         n/a         559          n/a    6.118 mm2   r24_layer_adjustments
 E01    2acca89     GDS (ECO)    +0.108 ns   0           +0.096 ns   468          0      6.118 mm2   e01_revb_eco
+E02    4e9f48d     GDS (ECO)    +0.055 ns   0           +0.081 ns   not read     0      6.118 mm2   e01_revb_eco
+E03    bdc2e6a     GDS (ECO)    +0.112 ns   0           +0.084 ns   not read     0      6.118 mm2   e01_revb_eco
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -53,7 +57,8 @@ global route log. R07, R08 and R10 ran on working trees after the commit
 named (see their record). R13 was stopped after the clock tree step. R20
 to R28 ran at 4 threads, which gave R05's and R02's figures exactly; R25's
 WNS is the placed one. E01 is the revision B ECO on R05's layout, and its
-overflow is that of the incremental global route.
+overflow is that of the incremental global route. E02 and E03 are the same
+ECO on R14's and R16's layouts; their global route counts were not read.
 
 The sign-off runs are listed below.
 
@@ -73,6 +78,15 @@ F02    b158a81     mutants   pass, 29 of 30 over all modules and 17 of 20    s01
        bench                 in control logic, after the bench reached
                              every lane
 S20    R26         drc       PASS, no marker                                 r24_layer_adjustments
+F03    16f7274     lock,     PASS (partial run): 29 of 30 and 19 of 20       f03_bench_cases
+       RTL,        design,   mutants caught, coverage 99.4% lines and
+       1c9f16b     bench,    98.0% branches, bench 666 s
+       bench       coverage,
+                   mutants
+S03    R14         all,      FAIL on crossings (a renamed register),         s03_trunk_signoff
+                   stopped   electrical (1.025 ns of slew on scan_mode's
+                   after     net) and clocks (158 ps of clock-pin slew at
+                   44 min    the typical corner on 8 pins); 15 checks PASS
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
                    layout,   drc stopped after an hour
