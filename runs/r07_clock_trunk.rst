@@ -3,9 +3,9 @@
 .. Designed clock trunk, gate split and tap trim
 .. ============================================================================
 
-===============================================
-R07 to R14 Designed Clock Trunk and Tap Trim
-===============================================
+================================================
+R07 to R16 Designed Clock Trunk and Tap Trim
+================================================
 
 R05 (commit ``9f92117``) missed the clock targets with the stock tree built
 from the north pin: 5.592 ns of insertion delay and 0.722 ns of spread at
@@ -62,7 +62,14 @@ tree builder grows the trees below the taps only.
   their later branches raised the trim target from 3.97 to 4.27 ns, so the
   run was stopped after the clock tree step.
 * R14: the limit is 80 um, where a gate drives about 40 fF (commit
-  ``ec62594``). One gate is buffered.
+  ``ec62594``). One gate is buffered. Sign-off S03 then read 158 ps of
+  clock-pin slew at tt_025C_1v80 on one gain entry (0.273 ns at ss), and
+  1.025 ns of slew on the scan_mode net, which the flow had held constant.
+* R15: scan_mode left free in the flow (commit ``7190445``). No gate needed
+  a buffer, and the tree builder's call with an empty net list grew a tree on
+  clk itself, whose root buffer ahead of the trunk raised the trim target to
+  4.59 ns and the insertion delay to 5.001 ns.
+* R16: that call is left out when the list is empty (commit ``bdc2e6a``).
 
 The trim of R10 at the clock tree stage, from the flow's log:
 
@@ -90,20 +97,23 @@ R10     4.371 ns    0.545 ns    1.558 ns    0.180 ns    +0.042 ns   +0.081 ns   
 R11     4.325 ns    0.460 ns    1.550 ns    0.158 ns    +0.244 ns   +0.081 ns   996
 R12     n/a         n/a         n/a         n/a         +0.182 ns   +0.083 ns   1,209
 R14     4.298 ns    0.344 ns    1.567 ns    0.146 ns    +0.331 ns   +0.081 ns   1,338
+R15     5.001 ns    0.392 ns    1.828 ns    0.184 ns    +0.251 ns   +0.085 ns   1,580
+R16     4.315 ns    0.458 ns    1.581 ns    0.194 ns    +0.119 ns   +0.084 ns   1,192
 ======  ==========  ==========  ==========  ==========  ==========  ==========  ========
 
-R10 and later runs meet the limits of 4.5 ns and 0.6 ns at both corners.
-R14 is over the 4.0 ns budget of the specification by 0.30 ns. Its check
-lines:
+R10, R11, R14 and R16 meet the limits of 4.5 ns and 0.6 ns at both corners.
+R16, the layout signed off in S04, is over the 4.0 ns budget of the
+specification by 0.32 ns. Its check lines:
 
 ::
 
-    ss     func   clk    registers 24412     4.298     3.578     0.344     0.721
-    ff     func   clk    registers 24412     1.567     1.286     0.146     0.281
+    ss     func   clk    registers 24412     4.315     3.490     0.458     0.825
+    ff     func   clk    registers 24412     1.581     1.255     0.194     0.326
 
-The clock-pin slew of R14 at ss_100C_1v60 is 0.273 ns at most, on the eight
-registers of one gain entry, and under 0.24 ns elsewhere. R12 was not taken
-to the clock check, since its slews already ruled it out.
+The clock-pin slew of R16 at ss_100C_1v60 is 0.241 ns at most on a register
+and 0.252 ns on an SRAM clock pin. R14 had 0.273 ns on the eight registers
+of one gain entry, which S03 read as 158 ps at the typical corner. R12 was
+not taken to the clock check, since its slews already ruled it out.
 
 The trunk's stage delays on R09's layout, from the flow's timing report at
 ss_100C_1v60: root 0.449 ns, spine centre 0.610 ns, spine quarter 0.566 ns,
