@@ -141,12 +141,11 @@ protocol. The findings are covered as follows.
 * Covered by the flow and its records: DR-1 and DR-13 by the RPC stage
   report of the routed layout (run record R05), DR-8 by the channel usage
   report of the global route, DR-9 and DR-18 by run record R01 and the
-  floorplan check in CI, DR-11 by the floorplan check in CI, and DR-14 by
-  the clock check on the routed layout, which still fails (run records R04
-  to R06).
-* Not yet covered: DR-12, because revision B's constraints and sign-off
-  configuration do not exist yet.
+  floorplan check in CI, DR-11 by the floorplan check in CI, DR-12 by the
+  revision B ECO runs E01 to E03 and sign-off S05, and DR-14 by the clock
+  check on the routed layout, which passes since the designed trunk of run
+  record R07 (4.315 ns and 0.458 ns on R16, over the 4.0 ns budget but under
+  the 4.5 ns limit).
 
-Every testbench run passed in sign-off run S02, both models pass
-(``make model``), and the RPC stages keep positive setup slack in R05. The
-clock check of DR-14 misses its insertion and skew bounds (signoff/pending).
+Every testbench run passed in sign-off run S04, both models pass
+(``make model``), and the RPC stages keep positive setup slack in R05.

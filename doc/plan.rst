@@ -528,12 +528,13 @@ buffers find room without moving other cells.
 4.6 Pass-Through
 ----------------
 
-The two samp register stages are placed in the south strip at one third and
-two thirds of the core width, 1,158.74 and 2,317.48 um from the core's west
-edge. The second stage therefore lies just west of the revision B window.
-Each of the three segments (west pin to stage 1, stage 1 to stage 2, stage 2
-to east pin) is at most 1,158.74 + 5.52 = 1,164.26 um, under 1.3 mm. At the
-largest core that LANES = 8 allows (section 7.1) the segment is 1.247 mm.
+The two samp register stages lie in the south strip. The flow does not fix
+their places, and the placer spreads each stage from about 1,000 to 2,650 um
+from the core's west edge, with both medians near 2,200 um (R16). The segment
+from the west pins to the first stage is therefore up to about 2.65 mm and is
+carried by repeaters, and the two stages lie side by side rather than at one
+third and two thirds of the core width. The pass-through budgets of both
+revisions are met with this placement (S04 and S05).
 
 5 Clock Tree
 ============
