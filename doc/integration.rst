@@ -121,7 +121,7 @@ chip's met5 must reach through it to abut the straps.
 ======
 
 The pins lie on the edges below. Positions are in die coordinates from the
-south-west corner, along the edge (R05).
+south-west corner, along the edge (R16, which places them as R05 did).
 
 =====  =====  =====  ==================================================
 Edge   Layer  Pins   Contents
@@ -143,7 +143,7 @@ East   met3   168    samp_out[159:0] at y = 23.46 to 239.70 um (base),
 =====  =====  =====  ==================================================
 
 The south edge keeps a window from x = 2,338.52 to 2,838.52 um free of pins
-in the base revision (R05, revision B window check). Revision B places
+in the base revision (R16, revision B window check). Revision B places
 samp_out there, so the chip's demodulator routes should approach the block
 from the south in that revision. Its edges differ from the base as follows.
 
@@ -151,7 +151,7 @@ from the south in that revision. Its edges differ from the base as follows.
 Edge   Layer  Pins   Contents in revision B
 =====  =====  =====  ==================================================
 South  met2   353    as in the base, and samp_out[159:0] in the window
-                     at positions pending
+                     at x = 2,347.61 to 2,843.49 um in bit order (E03)
 East   met3   8      scan_out only
 =====  =====  =====  ==================================================
 
@@ -189,28 +189,29 @@ clk    revision B  pending       pending       pending
 pclk   revision B  pending       pending       pending
 =====  ==========  ============  ============  ============  =====
 
-The Liberty models of the base revision carry the spread of the latency as
-clock tree paths, without on-chip variation, as follows (V01).
+The Liberty models of both revisions carry the spread of the latency as
+clock tree paths, without on-chip variation, as follows (views of R16 and
+E03, which agree to 0.1 ps, since the ECO keeps the clock tree).
 
 =====  =========  ============  ============  ============  ============
 Clock  Slew       ss, earliest  ss, latest    ff, earliest  ff, latest
 =====  =========  ============  ============  ============  ============
-clk    0 ns       4.531 ns      5.218 ns      1.651 ns      1.881 ns
-clk    0.3 ns     4.663 ns      5.351 ns      1.709 ns      1.938 ns
-pclk   0 ns       0.570 ns      0.578 ns      0.219 ns      0.222 ns
+clk    0 ns       3.561 ns      3.997 ns      1.281 ns      1.466 ns
+clk    0.3 ns     3.694 ns      4.130 ns      1.337 ns      1.522 ns
+pclk   0 ns       0.558 ns      0.566 ns      0.219 ns      0.222 ns
 =====  =========  ============  ============  ============  ============
 
-The tree of the base revision stands against its limits as follows, at
-ss_100C_1v60. The latest sinks are the lanes' RPC registers behind one clock
-gate each.
+The tree stands against its limits as follows, at ss_100C_1v60. It is the
+designed trunk of the specification's section 5.1, and revision B keeps it
+unchanged.
 
 =========================================  ========  ========  =====
 Quantity                                   Limit     Measured  Run
 =========================================  ========  ========  =====
-clk insertion delay, latest register with  4.5 ns    5.592 ns  R05
+clk insertion delay, latest register with  4.5 ns    4.315 ns  R16
 5% late derate
-clk spread of the register arrivals        0.6 ns    0.722 ns  R05
-Port register arrival against the mean     0.5 ns    0.569 ns  S02
+clk spread of the register arrivals        0.6 ns    0.458 ns  R16
+Port register arrival against the mean     0.5 ns    @@PORTSKEW@@  S04
 =========================================  ========  ========  =====
 
 The first two figures come from the project's clock check, the third from

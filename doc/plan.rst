@@ -788,14 +788,14 @@ macros and all other pins stay as they are. The script does the following:
 * reports the share of instances added, removed, moved or resized
 
 The clock tree is frozen, and the second pass-through stage stays where it
-is, since it already stands just west of the window. The new path
-from that stage to its pins is at most about 0.63 mm, against 1.16 mm to the
-old pins. Instances are counted over the standard cells and macros of the
-signed-off netlist, and physical-only cells (taps, fill, decap) are counted
-in neither the changes nor the total. At most 3% may change, about 2,850 of
-the roughly 95,000 instances expected after placement at LANES = 8. The ECO
-is estimated at about 480 changed instances (0.5%), from 320 repeaters
-removed and 160 output buffers added.
+is. Since the placer spreads that stage over the south strip (section 4.6),
+the new path from a flip-flop to its pin is up to about 1.2 mm, carried by
+repeaters at most 400 um apart. Instances are counted over the standard cells
+and macros of the signed-off netlist, and physical-only cells (taps, fill,
+decap) are counted in neither the changes nor the total. At most 3% may
+change. On R16 the ECO (run E03) removed 751 repeaters, added 296 and
+resized or moved a few cells on the paths whose budgets rose, 1,060 changes
+or 0.96% of the instances.
 
 The ECO netlist is proved equivalent to the RTL, and revision B is signed off
 again under its own configuration, with the same limits and a frozen table
