@@ -87,6 +87,12 @@ S03    R14         all,      FAIL on crossings (a renamed register),         s03
                    stopped   electrical (1.025 ns of slew on scan_mode's
                    after     net) and clocks (158 ps of clock-pin slew at
                    44 min    the typical corner on 8 pins); 15 checks PASS
+S04    R16         all       running at hand-over: 26 checks PASS, DRC,      s03_trunk_signoff
+                             LVS, slack and clocks among them, mutants
+                             not ended
+S05    E03         all,      running at hand-over: 19 checks PASS, DRC,      s03_trunk_signoff
+                   revision  LVS, slack and frozen among them
+                   B
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
                    layout,   drc stopped after an hour
