@@ -81,7 +81,7 @@ S20    R26         drc       PASS, no marker                                 r24
 F03    16f7274     lock,     PASS (partial run): 29 of 30 and 19 of 20       f03_bench_cases
        RTL,        design,   mutants caught, coverage 99.4% lines and
        1c9f16b     bench,    98.0% branches, bench 666 s
-       bench       coverage,
+       bench       coverage
                    mutants
 S03    R14         all,      FAIL on crossings (a renamed register),         s03_trunk_signoff
                    stopped   electrical (1.025 ns of slew on scan_mode's

@@ -3,9 +3,9 @@
 .. Sign-off of the designed clock trunk, both revisions
 .. ============================================================================
 
-===============================================
+=================================================
 S03 to S05 Sign-off with the Designed Clock Trunk
-===============================================
+=================================================
 
 The sign-off command ran whole on three layouts with the designed clock trunk
 of record R07: S03 on R14 (commit ``ec62594``), stopped once three checks
