@@ -87,9 +87,10 @@ S03    R14         all,      FAIL on crossings (a renamed register),         s03
                    stopped   electrical (1.025 ns of slew on scan_mode's
                    after     net) and clocks (158 ps of clock-pin slew at
                    44 min    the typical corner on 8 pins); 15 checks PASS
-S04    R16         all       running at hand-over: 26 checks PASS, DRC,      s03_trunk_signoff
-                             LVS, slack and clocks among them, mutants
-                             not ended
+S04    R16         all       FAIL on goals (die 6,155,758 um2 over the       s03_trunk_signoff
+                             frozen outline) and record (power and
+                             excepted endpoints moved from S02's record),
+                             27 checks PASS, DRC, LVS and clocks among them
 S05    E03         all,      running at hand-over: 19 checks PASS, DRC,      s03_trunk_signoff
                    revision  LVS, slack and frozen among them
                    B

@@ -48,9 +48,9 @@ The causes and fixes were these.
 2 S04 and S05
 =============
 
-S04 ran on R16 and S05 on revision B of R16 (E03). Both were still running
-when this record was written: S04 had passed every check but mutants, which
-was still running, and S05 every check that had ended. The lines below are
+S04 ran on R16 and S05 on revision B of R16 (E03). S04 ended with SIGNOFF
+FAIL on two checks, after 27 had passed; S05 was still running at hand-over
+and had passed every check that had ended. The lines below are
 from their logs at that time.
 
 ::
@@ -96,11 +96,27 @@ S05's setup slack is revision B's, at the 4.85 ns and 5.33 ns budgets. The
 clock check of S04 passed the port register skew and the clock-pin slew at
 the typical corner, which had failed in S02 and S03.
 
-3 Not yet seen
-==============
+3 S04's Misses, and What Was Not Seen
+=====================================
 
-S04's mutants check and S05's clocks, sdc, routing, gatesim, rtl, power,
-ir and mutants checks had not ended when the work was handed over, so
-neither run has given its verdict, and the design is not signed off on
-their evidence. The figures line that each run prints at its end, with the
-setup and hold slack, clock latency and port skew, was not seen either.
+S04 also passed mutants (9,208 s), and failed two checks:
+
+::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_area_um2/max: 6.1558e+06 (at most 6.1183e+06)
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 13444, recorded as 13428 (within 0.02)
+            fail power_mw: 186.05, recorded as 174.76 (within 3.5)
+    figures: ... setup_slack_ns=0.28529 hold_slack_ns=0.080937 ...
+    SIGNOFF FAIL flm (not signed off): 27 passed; failed: goals, record
+
+The floorplan derives the die from the synthesized cell area at 55%
+utilization, and the gate split of commit ``16f7274`` added about 1,000
+cells, so R16's die is 3,503.36 x 1,757.12 um against the outline frozen at
+3,492.78 x 1,751.68 um. The fix is to set the frozen outline in the floorplan
+script itself and lay out both revisions again. The recorded figures of S02
+must be recorded again from a passing run.
+
+S05's clocks, sdc, routing, gatesim, rtl, power, ir and mutants checks had
+not ended at hand-over, so revision B has no verdict.
