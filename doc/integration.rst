@@ -32,8 +32,8 @@ V01    hand-off views of R05's layout, their checks, and an IR-drop
        estimate with the supplies fed at the strap ends
 R16    routed layout of commit ``bdc2e6a``, the current base revision
 E03    revision B, made by the ECO script on R16's database
-S04    whole sign-off of R16, S05 that of E03 (both still running when
-       these notes were written; see the run record S03)
+S04    whole sign-off of R16, failed on goals and record; S05 that of
+       E03, still running at hand-over (run record S03)
 =====  ===============================================================
 
 The block is not signed off. Section 12 lists what remains open.
@@ -58,7 +58,8 @@ Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.s
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
 Layout                   R16                         E03
 Changed instances        none                        1,060 (0.96%), at most 3%
-Sign-off                 S04, running                S05, running
+Sign-off                 S04, failed on goals and    S05, still running
+                         record
 =======================  ==========================  ===================================
 
 3 Views
@@ -463,7 +464,8 @@ The items below are open. Each will change a figure of these notes.
 ==================================  =================================================
 Item                                State
 ==================================  =================================================
-Sign-off                            S04 and S05 still running (run record S03)
+Sign-off                            S04 failed on the die outline and the recorded
+                                    figures, S05 still running (run record S03)
 Clock insertion delay               within its limit, 0.32 ns over the 4.0 ns budget
                                     (section 5.1)
 Revision B pins                     the last samp_out pin stands 4.97 um east of the
