@@ -325,8 +325,11 @@ with a width of twice its height. The cell area is that of the synthesized
 netlist before scan insertion and buffering. The first synthesis gave
 0.125 mm2 per lane and about 0.050 mm2 for the shared units (run record R01
 Trial Synthesis and the Lane Count). Each SRAM is 683.10 x 416.54 um
-(0.2845 mm2). The floorplan recomputes the outline from each synthesized
-netlist until RTL freeze, when the outline is frozen.
+(0.2845 mm2). The floorplan recomputed the outline from each synthesized
+netlist until RTL freeze, when the outline was frozen. The frozen outline is
+a core of 640 rows by 7,569 sites (3,481.74 x 1,740.80 um) in a die of
+3,492.78 x 1,751.68 um (6.118 mm2). The floorplan now sets it directly and
+stops when a netlist's starting utilization in it exceeds 57%.
 
 The core edges are rounded to the placement site of 0.46 x 2.72 um. The core
 lies 5.52 um (12 sites) inside the west and east die edges and 5.44 um

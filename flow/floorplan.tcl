@@ -17,8 +17,7 @@ proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-set utilization     0.55
-set aspect          2.0
+set utilization     0.55 ;# planned starting utilization, checked below
 set margin_x        5.52
 set margin_y        5.44
 set site_width      0.46
@@ -33,7 +32,7 @@ set mouth_outside   10.0
 set revb_window     500.0
 
 # ------------------------------------------------------------------------------
-# Core size from the synthesized netlist
+# Cell area and the frozen outline
 # ------------------------------------------------------------------------------
 set cell_area  0.0
 set macro_area 0.0
@@ -49,14 +48,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect)}] $row_height]
-set core_width  [snap [expr {$core_height * $aspect}] $site_width]
+# The outline is frozen since RTL freeze (specification, floorplan section):
+# a core of 640 rows by 7,569 sites inside the margins, a die of
+# 3,492.78 x 1,751.68 um. The cell area only reports the starting utilization.
+set core_rows   640
+set core_sites  7569
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization > $utilization + 0.02} {
+    error [format "floorplan: starting utilization %.3f is over %.2f + 0.02 in the frozen outline" \
+        $start_utilization $utilization]
+}
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.3f mm2" \
-    $cell_area $macro_area $core_width $core_height [expr {$die_width * $die_height / 1e6}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $start_utilization]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
