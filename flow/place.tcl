@@ -34,6 +34,17 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[[ord::get_db_block] findBTerm scan_mode] getNet] \
     -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+# The nets between the ports and their buffers are held, so that no later
+# repair bypasses a port buffer. On R17 the repair after the clock tree moved
+# the core reset synchronizer onto the rst_n port net, which sign-off's
+# electrical check failed (S06). The clock ports are left to the tree.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in {clk pclk}} continue
+    $net setDoNotTouch 1
+}
+
 global_placement -density $place_density -incremental -timing_driven
 
 # ------------------------------------------------------------------------------
