@@ -325,8 +325,19 @@ puts [format "revb: new exit: setup %.3f ns, hold %.3f ns" [worst_slack -max] [w
 # ------------------------------------------------------------------------------
 # Only ports whose budgets rose should miss. Logic keeps its form, so only
 # sizes and buffers change. Hold is repaired only where the ECO broke it.
+#
+# Each pass-through input runs about 2 mm along the south strip to the first
+# stage through a chain of repeaters. On such chains sign-off's extraction
+# left 0.41 ns less slack than the flow's (samp_in[5] on E04: +0.168 ns in the
+# flow, -0.239 ns in sign-off S07). The inputs are therefore repaired against
+# a budget longer by that gap, and the specification's budget is set again
+# after the repair.
+set samp_ports      [get_ports {samp_in[*]}]
+set samp_repair_gap 0.45
+set_input_delay {*}$core_ref -max [expr {$samp_budget + $samp_repair_gap}] $samp_ports
 repair_timing -setup -setup_margin $setup_margin \
     -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+set_input_delay {*}$core_ref -max $samp_budget $samp_ports
 if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin $hold_margin
 }
