@@ -152,6 +152,13 @@ foreach port [get_ports samp_out*] {
     }
 }
 
+# The base flow holds every port net against repairs. The ECO rebuilds the
+# samp_out port nets, so their hold is lifted here and set again on the new
+# exit.
+for {set bit 0} {$bit < $samp_bits} {incr bit} {
+    [[$block findBTerm "samp_out\[$bit\]"] getNet] setDoNotTouch 0
+}
+
 # ------------------------------------------------------------------------------
 # Repeaters of the old exit
 # ------------------------------------------------------------------------------
@@ -314,6 +321,9 @@ for {set bit 0} {$bit < $samp_bits} {incr bit} {
         [output_of $inst] connect $net
         incr added
     }
+}
+for {set bit 0} {$bit < $samp_bits} {incr bit} {
+    [[$block findBTerm "samp_out\[$bit\]"] getNet] setDoNotTouch 1
 }
 connect_supplies
 puts "revb: $added repeaters added on the new exit"
