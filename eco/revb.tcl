@@ -152,13 +152,6 @@ foreach port [get_ports samp_out*] {
     }
 }
 
-# The base flow holds every port net against repairs. The ECO rebuilds the
-# samp_out port nets, so their hold is lifted here and set again on the new
-# exit.
-for {set bit 0} {$bit < $samp_bits} {incr bit} {
-    [[$block findBTerm "samp_out\[$bit\]"] getNet] setDoNotTouch 0
-}
-
 # ------------------------------------------------------------------------------
 # Repeaters of the old exit
 # ------------------------------------------------------------------------------
@@ -322,9 +315,6 @@ for {set bit 0} {$bit < $samp_bits} {incr bit} {
         incr added
     }
 }
-for {set bit 0} {$bit < $samp_bits} {incr bit} {
-    [[$block findBTerm "samp_out\[$bit\]"] getNet] setDoNotTouch 1
-}
 connect_supplies
 puts "revb: $added repeaters added on the new exit"
 legalize_changed
@@ -351,6 +341,7 @@ set_input_delay {*}$core_ref -max $samp_budget $samp_ports
 if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin $hold_margin
 }
+buffer_bare_ports
 puts [format "revb: repaired: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 legalize_changed

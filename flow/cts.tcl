@@ -516,6 +516,7 @@ read_constraints
 
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 check_placement
 

@@ -110,6 +110,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -hold_margin $hold_margin
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route.congestion_repair.rpt
 

@@ -83,6 +83,39 @@ proc read_constraints {} {
     set_max_transition 0.9 [current_design]
 }
 
+# Every input port meets only buffers, inverters and delay cells. A repair
+# may still join logic to a port net past its buffer: on R17 the repair after
+# the clock tree put the core reset synchronizer on rst_n itself, which
+# sign-off's electrical check failed (S06). Such loads get a buffer of their
+# own, placed at their middle, after every repair. Holding the port nets
+# instead (R18, R19) kept repair from buffering long port wires, and left
+# 2.6 ns of slew on samp_out.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk pclk}} continue
+        set loads {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate[0-9a-z]+|dlymetal[0-9a-z]+)_[0-9]+$} [[$inst getMaster] getName]]} continue
+            lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        if {![llength $loads]} continue
+        set base [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+        puts "ports: [$bterm getName] meets [llength $loads] pins past its buffer, which get one of their own"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads \
+            -location [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] \
+            -buffer_name ${base}_port_buffer -net_name ${base}_port_buffered
+    }
+}
+
 proc connect_supplies {} {
     add_global_connection -net vccd1 -pin_pattern {^VPWR$} -power
     add_global_connection -net vccd1 -pin_pattern {^VPB$}  -power
