@@ -75,11 +75,17 @@ set_extraction_rules_file $::env(RCX_MAX)
 # read up to 9% more on long repaired nets.
 # scan_mode is left free as well, since a constant net has no slew in the
 # timer and was left unbuffered, where sign-off read 1.025 ns on it (S03).
+# Its paths are false: both sign-off modes hold it constant by case analysis
+# (0 in func, 1 in shift; constraints/flm.sdc), so it launches no path that
+# sign-off times. Timed, its 2.906 ns budget through the reset muxes became
+# the worst path on R29 (-0.906 ns), where repair stalled and left real
+# paths at -0.52 ns.
 proc read_constraints {} {
     global flow_dir
     read_sdc $flow_dir/../constraints/flm_func.sdc
     unset_case_analysis [get_ports {scan_en scan_mode}]
     set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+    set_false_path -from [get_ports scan_mode]
     set_max_transition 0.9 [current_design]
 }
 
