@@ -11,6 +11,9 @@ SHELL       := /bin/bash
 # ------------------------------------------------------------------------------
 LANES     ?= 8
 NUM_CORES ?= 8
+# 1 places each pass-through stage in a region of its own (run record R17,
+# section 6); 0, the default, is the signed-off flow.
+STAGE_REGIONS ?= 0
 BUILD     ?= build
 RTL       ?= $(sort $(wildcard rtl/*.v))
 
@@ -28,7 +31,7 @@ SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 
-export NUM_CORES
+export NUM_CORES STAGE_REGIONS
 export TECH_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export CELL_GDS      := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
@@ -88,12 +91,14 @@ $(SYNTH_DIR)/flm.v: $(STAMPS)/synth
 # again only when the content of its inputs changes.
 define stage
 $(STAMPS)/$(1): FORCE $(FLOW_COMMON) $(2)
-	scripts/stamp $$@ -- $(FLOW_COMMON) $(2) flow/$(1).tcl $(3) $(call hook,$(1))
+	scripts/stamp $$@ $(STAGE_WORDS_$(1)) -- $(FLOW_COMMON) $(2) flow/$(1).tcl $(3) $(call hook,$(1))
 
 $(FLOW_DIR)/$(4): $(STAMPS)/$(1)
 	mkdir -p $(LOGS)
 	$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
+
+STAGE_WORDS_place := STAGE_REGIONS=$(STAGE_REGIONS)
 
 $(eval $(call stage,floorplan,$(SYNTH_DIR)/flm.v,flow/scan_swap.tcl,1_floorplan.odb))
 $(eval $(call stage,pdn,$(FLOW_DIR)/1_floorplan.odb,,2_pdn.odb))

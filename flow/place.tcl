@@ -19,6 +19,40 @@ set cap_margin    20
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # ------------------------------------------------------------------------------
+# Pass-through stages
+# ------------------------------------------------------------------------------
+# With STAGE_REGIONS = 1 each pass-through stage's flip-flops go to an
+# exclusive region of 200 x 50 um in the free band of the south strip, the
+# first stage at one third of the core width and the second at two thirds,
+# as the specification's floorplan section plans them. Left to the placer,
+# both stages lie near x = 2,200 um, and each samp_in bit crosses 2.2 mm in
+# one cycle (run record R17, sections 4 and 6).
+if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set core_left  [expr {[$core xMin] / double($dbu)}]
+    set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+    foreach {stage share} {0 0.3333 1 0.6667} {
+        set middle [expr {$core_left + $share * $core_width}]
+        set region [odb::dbRegion_create $block samp_stage_$stage]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region [expr {round(($middle - 100) * $dbu)}] [expr {round(12 * $dbu)}] \
+            [expr {round(($middle + 100) * $dbu)}] [expr {round(62 * $dbu)}]
+        set group [odb::dbGroup_create $region samp_stage_${stage}_group]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match u_samp_stage_$stage.* [$inst getName]]} {
+                $group addInst $inst
+                incr count
+            }
+        }
+        if {!$count} { error "place: pass-through stage $stage has no cells" }
+        puts "place: pass-through stage $stage, $count cells, in a region at x = [format %.1f $middle] um"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Placement and scan chains
 # ------------------------------------------------------------------------------
 global_placement -density $place_density
