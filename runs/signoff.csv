@@ -2,16 +2,16 @@ name,figure,value
 flm,bench_chip_interval_cycles,84
 flm,bench_cycles,872054
 flm,bench_idle_slots,0
-flm,cell_area_um2,1.44873e+06
+flm,cell_area_um2,1.41165e+06
 flm,core_area_um2,6.06101e+06
 flm,die_area_um2,6.11823e+06
-flm,excepted_endpoints,13428
+flm,excepted_endpoints,13444
 flm,exceptions,10
-flm,hold_slack_ns,0.091914
+flm,hold_slack_ns,0.081851
 flm,max_delays_ns,9.688
 flm,period_ns,9.688
-flm,power_mw,174.759
-flm,setup_slack_ns,0.247385
-flm,synth_cells,86615
-flm,timed_endpoints,122636
-flm,wire_length_um,7.72758e+06
+flm,power_mw,184.374
+flm,setup_slack_ns,0.053098
+flm,synth_cells,87664
+flm,timed_endpoints,124376
+flm,wire_length_um,7.67733e+06
