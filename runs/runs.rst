@@ -25,16 +25,19 @@ R04b   6c0fea5     GDS          -0.765 ns   -11.844 ns  +0.075 ns   not kept    
 R04c   ff28ddf     GDS          +0.134 ns   0           +0.088 ns   35,930       0      6.118 mm2   r04_lane_order
 R05    9f92117     GDS          +0.192 ns   0           +0.096 ns   32,770       0      6.118 mm2   r05_scan_port_net
 R06    9f92117+    GDS          +0.033 ns   0           +0.100 ns   not kept     0      6.118 mm2   r06_clock_gate_clones
-R07    16f7274+    GDS          +0.070 ns   0           +0.081 ns   19,802       0      6.118 mm2   r07_clock_trunk
-R08    16f7274+    GDS          +0.226 ns   0           +0.082 ns   6,972        0      6.118 mm2   r07_clock_trunk
-R09    94f8d30     GDS          -0.056 ns   -0.056 ns   +0.083 ns   8,211        0      6.118 mm2   r07_clock_trunk
-R10    94f8d30+    GDS          +0.042 ns   0           +0.081 ns   8,002        0      6.118 mm2   r07_clock_trunk
-R11    5403806     GDS          +0.244 ns   0           +0.081 ns   996          0      6.118 mm2   r07_clock_trunk
-R12    7cede24     GDS          +0.182 ns   0           +0.083 ns   1,209        0      6.118 mm2   r07_clock_trunk
-R13    d251b98     clock tree   n/a         n/a         n/a         n/a          n/a    6.118 mm2   r07_clock_trunk
-R14    ec62594     GDS          +0.331 ns   0           +0.081 ns   1,338        0      6.118 mm2   r07_clock_trunk
-R15    7190445     GDS          +0.251 ns   0           +0.085 ns   1,580        0      6.118 mm2   r07_clock_trunk
-R16    bdc2e6a     GDS          +0.119 ns   0           +0.084 ns   1,192        0      6.118 mm2   r07_clock_trunk
+R07    16f7274+    GDS          +0.070 ns   0           +0.081 ns   19,802       0      6.156 mm2   r07_clock_trunk
+R08    16f7274+    GDS          +0.226 ns   0           +0.082 ns   6,972        0      6.156 mm2   r07_clock_trunk
+R09    94f8d30     GDS          -0.056 ns   -0.056 ns   +0.083 ns   8,211        0      6.156 mm2   r07_clock_trunk
+R10    94f8d30+    GDS          +0.042 ns   0           +0.081 ns   8,002        0      6.156 mm2   r07_clock_trunk
+R11    5403806     GDS          +0.244 ns   0           +0.081 ns   996          0      6.156 mm2   r07_clock_trunk
+R12    7cede24     GDS          +0.182 ns   0           +0.083 ns   1,209        0      6.156 mm2   r07_clock_trunk
+R13    d251b98     clock tree   n/a         n/a         n/a         n/a          n/a    6.156 mm2   r07_clock_trunk
+R14    ec62594     GDS          +0.331 ns   0           +0.081 ns   1,338        0      6.156 mm2   r07_clock_trunk
+R15    7190445     GDS          +0.251 ns   0           +0.085 ns   1,580        0      6.156 mm2   r07_clock_trunk
+R16    bdc2e6a     GDS          +0.119 ns   0           +0.084 ns   1,192        0      6.156 mm2   r07_clock_trunk
+R17    c3a6f21     GDS          +0.030 ns   0           +0.091 ns   4,972        0      6.118 mm2   r17_frozen_outline
+R18    cfe44c5     GDS          -1,060 ns   n/a         +0.085 ns   3,261        0      6.118 mm2   r17_frozen_outline
+R19    27e6171     GDS          -0.608 ns   -222.2 ns   +0.085 ns   4,626        0      6.118 mm2   r17_frozen_outline
 R20    11ff4ab     detail rte   +0.192 ns   0           +0.103 ns   32,005       0      6.118 mm2   r20_south_strip_overflow
 R21    11ff4ab+    GDS          +0.134 ns   0           +0.076 ns   4,819        0      6.118 mm2   r20_south_strip_overflow
 R22    99fdcd8     GDS          +0.115 ns   0           +0.109 ns   42,164       0      6.118 mm2   r22_mcon_cuts
@@ -44,9 +47,14 @@ R25    3912b90+    global rte   -0.859 ns   n/a         n/a         802         
 R26    3912b90     GDS          +0.334 ns   0           +0.073 ns   559          0      6.118 mm2   r24_layer_adjustments
 R27    3912b90+    global rte   n/a         n/a         n/a         559          n/a    6.118 mm2   r24_layer_adjustments
 R28    3912b90+    global rte   n/a         n/a         n/a         559          n/a    6.118 mm2   r24_layer_adjustments
+R29    291b67c     GDS          -0.906 ns   -249.8 ns   +0.091 ns   4,804        0      6.118 mm2   r17_frozen_outline
+R30    ea033c7     GDS          +0.039 ns   0           +0.081 ns   4,798        0      6.118 mm2   r17_frozen_outline
 E01    2acca89     GDS (ECO)    +0.108 ns   0           +0.096 ns   468          0      6.118 mm2   e01_revb_eco
-E02    4e9f48d     GDS (ECO)    +0.055 ns   0           +0.081 ns   not read     0      6.118 mm2   e01_revb_eco
-E03    bdc2e6a     GDS (ECO)    +0.112 ns   0           +0.084 ns   not read     0      6.118 mm2   e01_revb_eco
+E02    4e9f48d     GDS (ECO)    +0.055 ns   0           +0.081 ns   not read     0      6.156 mm2   e01_revb_eco
+E03    bdc2e6a     GDS (ECO)    +0.112 ns   0           +0.084 ns   not read     0      6.156 mm2   e01_revb_eco
+E04    c3a6f21     GDS (ECO)    +0.094 ns   0           +0.091 ns   not read     0      6.118 mm2   r17_frozen_outline
+E05    291b67c     GDS (ECO)    +0.065 ns   0           +0.091 ns   not read     0      6.118 mm2   r17_frozen_outline
+E06    ea033c7     GDS (ECO)    +0.073 ns   0           +0.081 ns   not read     0      6.118 mm2   r17_frozen_outline
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -59,6 +67,10 @@ to R28 ran at 4 threads, which gave R05's and R02's figures exactly; R25's
 WNS is the placed one. E01 is the revision B ECO on R05's layout, and its
 overflow is that of the incremental global route. E02 and E03 are the same
 ECO on R14's and R16's layouts; their global route counts were not read.
+R07 to R16, E02 and E03 have the die that the floorplan derived from the
+cell area of commit ``16f7274`` on, 3,503.36 x 1,757.12 um; from R17 on the
+floorplan sets the frozen outline. R18's TNS was not read. E04 to E06 are
+the ECO on R17, R29 and R30; the ECO stopped on R18 and R19 (record R17).
 
 The sign-off runs are listed below.
 
@@ -91,8 +103,26 @@ S04    R16         all       FAIL on goals (die 6,155,758 um2 over the       s03
                              frozen outline) and record (power and
                              excepted endpoints moved from S02's record),
                              27 checks PASS, DRC, LVS and clocks among them
-S05    E03         all,      running at hand-over: 19 checks PASS, DRC,      s03_trunk_signoff
-                   revision  LVS, slack and frozen among them
+S05    E03         all,      stopped before its end, with 19 checks PASS,    s03_trunk_signoff
+                   revision  DRC, LVS, slack and frozen among them
+                   B
+S06    R17         all,      FAIL on electrical (logic on the rst_n port     r17_frozen_outline
+                   stopped   net); stopped after 108 min with 23 checks
+                   after     PASS, clocks, slack, LVS and IR among them
+                   108 min
+S07    E04         all,      FAIL on electrical (as S06) and slack           r17_frozen_outline
+                   revision  (samp_in[5] -0.239 ns at the 4.85 ns budget);
+                   B,        stopped after 28 min
+                   stopped
+S08    R30         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r17_frozen_outline
+                             gatesim and mutants among them; figures
+                             recorded
+S09    E06         all,      killed for memory after 69 min, with 15         r17_frozen_outline
+                   revision  checks PASS, frozen, electrical and slack
+                   B         among them
+S09b   E06         layout    PARTIAL: clocks, sdc, exceptions, constrained,  r17_frozen_outline
+                   checks,   LVS and routing PASS; DRC not ended when
+                   revision  recorded
                    B
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,

@@ -49,7 +49,7 @@ The causes and fixes were these.
 =============
 
 S04 ran on R16 and S05 on revision B of R16 (E03). S04 ended with SIGNOFF
-FAIL on two checks, after 27 had passed; S05 was still running at hand-over
+FAIL on two checks, after 27 had passed; S05 was stopped before its end,
 and had passed every check that had ended. The lines below are
 from their logs at that time.
 
@@ -119,4 +119,6 @@ script itself and lay out both revisions again. The recorded figures of S02
 must be recorded again from a passing run.
 
 S05's clocks, sdc, routing, gatesim, rtl, power, ir and mutants checks had
-not ended at hand-over, so revision B has no verdict.
+not ended when it was stopped, so revision B has no verdict from it. Both
+revisions were laid out and signed off again on the frozen outline (run
+record R17).
