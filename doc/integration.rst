@@ -30,13 +30,14 @@ R05    routed layout of commit ``9f92117``, the base revision before the
 S02    whole sign-off of R05's layout, which failed on one clock item
 V01    hand-off views of R05's layout, their checks, and an IR-drop
        estimate with the supplies fed at the strap ends
-R16    routed layout of commit ``bdc2e6a``, the current base revision
-E03    revision B, made by the ECO script on R16's database
-S04    whole sign-off of R16, failed on goals and record; S05 that of
-       E03, still running at hand-over (run record S03)
+R30    routed layout of commit ``ea033c7``, the current base revision,
+       on the frozen outline
+E06    revision B, made by the ECO script on R30's database
+S08    whole sign-off of R30, and S09 that of E06 (run record R17)
 =====  ===============================================================
 
-The block is not signed off. Section 12 lists what remains open.
+The base revision is signed off (S08). Revision B is not. Section 12 lists
+what remains open.
 
 2 Revisions
 ===========
@@ -56,10 +57,10 @@ Chip output budget       3.9 ns                      5.33 ns
 Pass-through budget      3.9 ns                      4.85 ns
 Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.sdc
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
-Layout                   R16                         E03
-Changed instances        none                        1,060 (0.96%), at most 3%
-Sign-off                 S04, failed on goals and    S05, still running
-                         record
+Layout                   R30                         E06
+Changed instances        none                        881 (0.79%), at most 3%
+Sign-off                 S08, SIGNOFF PASS           none whole: S09 killed for
+                                                     memory, S09b partial
 =======================  ==========================  ===================================
 
 3 Views
@@ -127,7 +128,7 @@ chip's met5 must reach through it to abut the straps.
 ======
 
 The pins lie on the edges below. Positions are in die coordinates from the
-south-west corner, along the edge (R16, which places them as R05 did).
+south-west corner, along the edge (R30, which places them as R17 did).
 
 =====  =====  =====  ==================================================
 Edge   Layer  Pins   Contents
@@ -135,21 +136,21 @@ Edge   Layer  Pins   Contents
 North  met2   309    RPC port (rpc_*) at x = 1,127.23 to 1,726.15 um,
                      clk at 1,746.39 um, rst_n at 1,750.99 um, coded
                      bits and side band (cb_*) at 1,766.63 to
-                     2,027.91 um, APB3 with pclk and presetn at
+                     1,900.03 um, APB3 with pclk and presetn at
                      2,086.79 to 2,545.87 um
 South  met2   193    chip_data of lane k in one band of 24 pins, lanes
-                     0 and 1 at 41.63 to 142.83 um, 2 and 3 at
-                     1,012.23 to 1,113.43 um, 4 and 5 at 1,934.07 to
-                     1,995.71 um, 6 and 7 at 2,848.55 to 2,949.75 um,
+                     0 and 1 at 90.39 to 191.59 um, 2 and 3 at
+                     964.39 to 1,065.59 um, 4 and 5 at 1,886.23 to
+                     1,987.43 um, 6 and 7 at 2,848.55 to 2,949.75 um,
                      then chip_strobe at 3,008.63 um
-West   met3   170    samp_in[159:0] at y = 23.46 to 239.70 um, scan_in,
+West   met3   170    samp_in[159:0] at y = 11.22 to 227.46 um, scan_in,
                      scan_en and scan_mode at 673.54 to 1,167.22 um
-East   met3   168    samp_out[159:0] at y = 23.46 to 239.70 um (base),
-                     scan_out at 868.02 to 877.54 um
+East   met3   168    samp_out[159:0] at y = 11.22 to 227.46 um (base),
+                     scan_out at 859.86 to 869.38 um
 =====  =====  =====  ==================================================
 
 The south edge keeps a window from x = 2,338.52 to 2,838.52 um free of pins
-in the base revision (R16, revision B window check). Revision B places
+in the base revision (R30, revision B window check). Revision B places
 samp_out there, so the chip's demodulator routes should approach the block
 from the south in that revision. Its edges differ from the base as follows.
 
@@ -157,7 +158,7 @@ from the south in that revision. Its edges differ from the base as follows.
 Edge   Layer  Pins   Contents in revision B
 =====  =====  =====  ==================================================
 South  met2   353    as in the base, and samp_out[159:0] in the window
-                     at x = 2,347.61 to 2,843.49 um in bit order (E03)
+                     at x = 2,340.71 to 2,836.59 um in bit order (E06)
 East   met3   8      scan_out only
 =====  =====  =====  ==================================================
 
@@ -184,30 +185,31 @@ The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's tree must therefore deliver clk to the block's
 pin earlier than to the chip's own sinks by that mean, and likewise pclk.
 The mean latency, midway between the early and late arrival with 5% on-chip
-variation, comes from the figures that S04 and S05 print at their end,
-which had not been seen when these notes were written. R05's figures (S02:
-4.914 ns at ss for clk) no longer hold, since the tree was rebuilt. The
-Liberty latencies below bound it.
+variation, is the figure that sign-off prints at its end. R05's figures
+(S02: 4.914 ns at ss for clk) no longer hold, since the tree was rebuilt.
+Revision B keeps the base's clock tree; its own figures are pending, since
+S09 did not end.
 
 =====  ==========  ============  ============  ============  =====
 Clock  Revision    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Run
 =====  ==========  ============  ============  ============  =====
-clk    base        pending       pending       pending
-pclk   base        pending       pending       pending
+clk    base        3.717 ns      2.071 ns      1.383 ns      S08
+pclk   base        0.746 ns      0.418 ns      0.285 ns      S08
 clk    revision B  pending       pending       pending
 pclk   revision B  pending       pending       pending
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
-clock tree paths, without on-chip variation, as follows (views of R16 and
-E03, which agree to 0.1 ps, since the ECO keeps the clock tree).
+clock tree paths, without on-chip variation, as follows (views of R30 and
+E06, which agree to 1 ps, since the ECO keeps the clock tree). The values
+at 0.3 ns are interpolated in the tables, as a timer does.
 
 =====  =========  ============  ============  ============  ============
 Clock  Slew       ss, earliest  ss, latest    ff, earliest  ff, latest
 =====  =========  ============  ============  ============  ============
-clk    0 ns       3.561 ns      3.997 ns      1.281 ns      1.466 ns
-clk    0.3 ns     3.694 ns      4.130 ns      1.337 ns      1.522 ns
-pclk   0 ns       0.558 ns      0.566 ns      0.219 ns      0.222 ns
+clk    0 ns       3.515 ns      3.884 ns      1.265 ns      1.402 ns
+clk    0.3 ns     3.648 ns      4.017 ns      1.322 ns      1.459 ns
+pclk   0 ns       0.543 ns      0.553 ns      0.213 ns      0.219 ns
 =====  =========  ============  ============  ============  ============
 
 The tree stands against its limits as follows, at ss_100C_1v60. It is the
@@ -217,10 +219,10 @@ unchanged.
 =========================================  ========  ========  =====
 Quantity                                   Limit     Measured  Run
 =========================================  ========  ========  =====
-clk insertion delay, latest register with  4.5 ns    4.315 ns  R16
+clk insertion delay, latest register with  4.5 ns    4.212 ns  R30
 5% late derate
-clk spread of the register arrivals        0.6 ns    0.458 ns  R16
-Port register arrival against the mean     0.5 ns    met       S04
+clk spread of the register arrivals        0.6 ns    0.387 ns  R30
+Port register arrival against the mean     0.5 ns    0.151 ns  S08
 =========================================  ========  ========  =====
 
 The first two figures come from the project's clock check, the third from
@@ -257,8 +259,8 @@ slack over both modes is as follows.
 ==========  ===================  ===================  =====
 Revision    Setup, ss_100C_1v60  Hold, ff_n40C_1v95   Run
 ==========  ===================  ===================  =====
-base        +0.285 ns            +0.081 ns            S04
-revision B  +0.039 ns            +0.081 ns            S05
+base        +0.071 ns            +0.082 ns            S08
+revision B  +0.108 ns            +0.082 ns            S09
 ==========  ===================  ===================  =====
 
 6.1 Values at the pins
@@ -368,14 +370,14 @@ Chains         Clock  Length
 The supplies are vccd1 and vssd1. Their pins are the block's horizontal met5
 straps, 1.60 um wide and 3,481.74 um long, 35 of each supply at a pitch of
 50 um. The chip grid can join them only at their west and east ends, since
-met5 is the top metal. The block's power is as follows (S02, sustained
+met5 is the top metal. The block's power is as follows (S08, sustained
 workload, tt_025C_1v80).
 
 ===============  ========
 Part             Power
 ===============  ========
-Total            174.8 mW
-Clock            41.8 mW
+Total            184.4 mW
+Clock            53.4 mW
 Eight SRAMs      54.9 mW
 Leakage          0.14 mW
 ===============  ========
@@ -388,7 +390,7 @@ depends on where its straps are fed, as follows.
 ===========================================  =========  =========  =====
 Feed                                         vccd1      vssd1      Run
 ===========================================  =========  =========  =====
-every strap held along its length,           0.86 mV    0.93 mV    S02
+every strap held along its length,           0.86 mV    0.93 mV    S08
 workload power
 both ends of every strap, 358 mW at          45.9 mV    45.1 mV    V01
 activity 0.1 (ss_100C_1v60)
@@ -417,9 +419,11 @@ about four times as much, over the limit, so both ends must be joined.
 samp_in[159:0] reaches samp_out[159:0] through exactly two register stages
 of clk, so samp_out in cycle t + 2 equals samp_in in cycle t. The stages have
 no reset, and samp_out is unknown for two cycles after clk starts
-(Invermere-FLM Interface, section 9). The two stages stand at one third
-and two thirds of the core width, and no wire segment between pins and
-stages is longer than 1.3 mm.
+(Invermere-FLM Interface, section 9). The specification plans the two
+stages at one third and two thirds of the core width. In R30 both stand in
+the south strip between x = 1,806 and 3,012 um, so each samp_in bit runs
+1.8 to 3.0 mm from its pin to the first stage. The port budgets of section 6
+are met in both revisions all the same (S08, S09).
 
 11 Scheduler and Software
 =========================
@@ -464,12 +468,13 @@ The items below are open. Each will change a figure of these notes.
 ==================================  =================================================
 Item                                State
 ==================================  =================================================
-Sign-off                            S04 failed on the die outline and the recorded
-                                    figures, S05 still running (run record S03)
-Clock insertion delay               within its limit, 0.32 ns over the 4.0 ns budget
-                                    (section 5.1)
-Revision B pins                     the last samp_out pin stands 4.97 um east of the
-                                    window (section 4)
+Sign-off                            base signed off by S08;
+                                    revision B has no whole sign-off: S09 was
+                                    killed for memory (run record R17)
+Reset recovery slack                0.053 ns in S08, under the 0.3 ns below which
+                                    the reset distribution is to be redesigned
+Clock insertion delay               within its limit, 0.21 ns over the 4.0 ns
+                                    budget (section 5.1)
 SRAM timing and power               typical view only, so the Liberty models and the
                                     power figures are estimates
 IR drop as the chip feeds it        sign-off holds the straps along their length, and
