@@ -25,8 +25,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # exclusive region of 200 x 50 um in the free band of the south strip, the
 # first stage at one third of the core width and the second at two thirds,
 # as the specification's floorplan section plans them. Left to the placer,
-# both stages lie near x = 2,200 um, and each samp_in bit crosses 2.2 mm in
-# one cycle (run record R17, sections 4 and 6).
+# both stages lie between x = 1,806 and 3,012 um (R30), and each samp_in bit
+# crosses 1.8 to 3.0 mm in one cycle (run record R17, sections 4 and 6).
 if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
