@@ -241,5 +241,5 @@ slack was +0.108 ns setup and +0.082 ns hold, and its worst samp_in path
 +0.244 ns. S09b then ran revision B's layout checks alone (``--only``
 lvs, drc, clocks, sdc, exceptions, constrained, routing, at 4 jobs). It
 passed clocks, sdc, exceptions and constrained in 1,787 s, LVS in 2,446 s
-and routing in 2,605 s; its DRC had not ended when this record was written.
+and routing in 2,605 s, and passed DRC in 5,448 s.
 Revision B has no whole sign-off.

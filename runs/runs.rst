@@ -121,8 +121,8 @@ S09    E06         all,      killed for memory after 69 min, with 15         r17
                    revision  checks PASS, frozen, electrical and slack
                    B         among them
 S09b   E06         layout    PARTIAL: clocks, sdc, exceptions, constrained,  r17_frozen_outline
-                   checks,   LVS and routing PASS; DRC not ended when
-                   revision  recorded
+                   checks,   LVS, routing and DRC PASS
+                   revision
                    B
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
