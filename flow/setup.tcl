@@ -84,7 +84,7 @@ proc read_constraints {} {
     global flow_dir
     read_sdc $flow_dir/../constraints/flm_func.sdc
     unset_case_analysis [get_ports {scan_en scan_mode}]
-    set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
     set_false_path -from [get_ports scan_mode]
     set_max_transition 0.9 [current_design]
 }
