@@ -164,7 +164,10 @@ Commit ``f0b9000`` adds the flow option STAGE_REGIONS, off by default. Set
 to 1, each pass-through stage's 160 flip-flops go to an exclusive region of
 200 x 50 um in the free band of the south strip, at x = 1,166.0 and
 2,326.8 um. R31 is ``make final revb STAGE_REGIONS=1`` at that commit, at
-3 threads while S08 and S09 ran.
+3 threads while S08 and S09 ran, and E07 is its revision B ECO. A first try
+on a working tree, with regions of 130 x 80 um at y = 60 to 140 um, stopped
+in global placement (GPL-0301, 622% utilization in the region), since the
+south strip's soft blockage covers the strip above its 60 um band.
 
 =============================================  ==========  ==========
 Figure                                         R30         R31
@@ -177,7 +180,7 @@ Reset recovery slack, routed (flow)            +0.049 ns   +1.130 ns
 Global route overflow                          4,798       1,307
 clk insertion delay, ss                        4.212 ns    4.406 ns
 clk spread, ss                                 0.387 ns    0.657 ns
-ECO instances changed (E06, R31's ECO)         881         899
+ECO instances changed (E06, E07)               881         899
 =============================================  ==========  ==========
 
 R31 fails the project's clock check: the spread of 0.657 ns is over the

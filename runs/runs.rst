@@ -49,12 +49,14 @@ R27    3912b90+    global rte   n/a         n/a         n/a         559         
 R28    3912b90+    global rte   n/a         n/a         n/a         559          n/a    6.118 mm2   r24_layer_adjustments
 R29    291b67c     GDS          -0.906 ns   -249.8 ns   +0.091 ns   4,804        0      6.118 mm2   r17_frozen_outline
 R30    ea033c7     GDS          +0.039 ns   0           +0.081 ns   4,798        0      6.118 mm2   r17_frozen_outline
+R31    f0b9000     GDS          +0.432 ns   0           +0.081 ns   1,307        0      6.118 mm2   r17_frozen_outline
 E01    2acca89     GDS (ECO)    +0.108 ns   0           +0.096 ns   468          0      6.118 mm2   e01_revb_eco
 E02    4e9f48d     GDS (ECO)    +0.055 ns   0           +0.081 ns   not read     0      6.156 mm2   e01_revb_eco
 E03    bdc2e6a     GDS (ECO)    +0.112 ns   0           +0.084 ns   not read     0      6.156 mm2   e01_revb_eco
 E04    c3a6f21     GDS (ECO)    +0.094 ns   0           +0.091 ns   not read     0      6.118 mm2   r17_frozen_outline
 E05    291b67c     GDS (ECO)    +0.065 ns   0           +0.091 ns   not read     0      6.118 mm2   r17_frozen_outline
 E06    ea033c7     GDS (ECO)    +0.073 ns   0           +0.081 ns   not read     0      6.118 mm2   r17_frozen_outline
+E07    f0b9000     GDS (ECO)    +0.102 ns   0           +0.081 ns   not read     0      6.118 mm2   r17_frozen_outline
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -71,6 +73,7 @@ R07 to R16, E02 and E03 have the die that the floorplan derived from the
 cell area of commit ``16f7274`` on, 3,503.36 x 1,757.12 um; from R17 on the
 floorplan sets the frozen outline. R18's TNS was not read. E04 to E06 are
 the ECO on R17, R29 and R30; the ECO stopped on R18 and R19 (record R17).
+R31 and E07 ran at commit ``f0b9000`` with STAGE_REGIONS=1, at 3 threads.
 
 The sign-off runs are listed below.
 
