@@ -327,7 +327,8 @@ presetn  pclk    200 ns      APB3 slave and its side of the crossing reset, the 
 Both clocks must run while either reset is low, because the minimum length
 covers the synchronizer of the reset's own clock, the synchronizer that
 carries the core's reset state into pclk and one request and acknowledge of
-the crossing. The resets may be asserted and released in any order, alone or
+the crossing. The core leaves reset on the third clk edge after rst_n rises:
+two in the synchronizer and one in the reset stage beside each unit. The resets may be asserted and released in any order, alone or
 together. At power-up the chip should proceed as follows:
 
 1. Hold rst_n and presetn low for at least 200 ns with both clocks running.

@@ -67,6 +67,16 @@ ss_100C_1v60, hold at ss_100C_1v60 and ff_n40C_1v95, with 5% on-chip variation.
 Each domain has its own active-low reset, asserted asynchronously and released
 through a two-stage reset synchronizer of its own domain.
 
+The core reset is distributed as a pipeline. The synchronizer's output feeds
+one reset stage beside each unit on the core reset: the time base, the
+ingress, the RPC port, the core side of the APB slave, the output stage and
+each lane. A stage is one register, cleared at once by the synchronized reset
+and set one clk edge after it is released; it drives the reset of its unit
+alone. Every unit thus leaves reset in the same cycle, on the third clk edge
+after rst_n rises, and no reset net has to cross the die within one cycle:
+the synchronizer drives only the stages, and each stage only its own unit.
+In shift mode the stages are bypassed, as the synchronizers are.
+
 =======  ======  ==========================================================
 Reset    Domain  Effect of this reset alone
 =======  ======  ==========================================================
@@ -83,7 +93,9 @@ presetn  pclk    The APB slave and its side of the crossing return to idle.
 Each reset must be held low for at least 200 ns. This covers the reset
 synchronizer of its own domain, the two-stage synchronizer that carries the
 core reset state into pclk, and one full request and acknowledge cycle of the
-crossing. The held address, write data and read data of the crossing are in
+crossing. The core reset stages add one clk cycle to the release of rst_n and
+nothing to its assertion, which reaches every stage asynchronously, so the
+minimum length stays 200 ns. The held address, write data and read data of the crossing are in
 neither reset, so a reset of one side in mid-transfer cannot corrupt a
 register of the other side. After rst_n rises, the core side ignores a
 request that was already raised before it has seen the request low once.
@@ -107,33 +119,35 @@ chain ends on the first stage of a synchronizer.
 The design is built from the units below. Each is one module in one file of
 rtl/.
 
-==============  ==========  ================================================  ===========
-Unit            Instances   Function                                          Region
-==============  ==========  ================================================  ===========
-flm             1           top level, parameter LANES
-flm_ingress     1           AXI4-Stream port register and skid buffer, beat   north strip
-                            steering, epoch tag, credit return merge,
-                            BAD_LANE
-flm_rpc_port    1           RPC port register (stage 0), BAD_RPC              north strip
-flm_apb         1           APB3 slave, request and acknowledge crossing,     north strip
-                            configuration bus, global registers
-flm_timebase    1           time base, cb_sync alignment, SYNC_MISS, lane     spine
-                            stagger
-flm_lane        LANES       one sector-carrier, lane registers                spine
-flm_pkt_store   per lane    write assembly, pages, descriptors, read          spine, at
-                            sequencer, early termination, credits             SRAM pins
-flm_sram        per lane    wrapper of the SRAM, port 0 only, read register   macro row
-flm_mapper      per lane    symbol maps, 16-ary Walsh sum, preamble cover     spine
-flm_mac         per lane    gain table and pending write, lane RPC register,  spine
-                            RPC window, two 64-term signed sums
-flm_chipmux     per lane    lane control and PN seek, PN generator, chip      spine
-                            selection, spreading, saturation, chip register
-flm_outstage    1           output registers (stage 5) and chip_strobe        south strip
-flm_samp_stage  2           one 160-bit pass-through register stage           south strip
-flm_clkgate     many        wrapper of sky130_fd_sc_hd__sdlclkp               local
-flm_sync        several     two-stage synchronizer                            local
-flm_reset_sync  2           reset synchronizer with scan bypass               local
-==============  ==========  ================================================  ===========
+===============  ==========  ================================================  ===========
+Unit             Instances   Function                                          Region
+===============  ==========  ================================================  ===========
+flm              1           top level, parameter LANES
+flm_ingress      1           AXI4-Stream port register and skid buffer, beat   north strip
+                             steering, epoch tag, credit return merge,
+                             BAD_LANE
+flm_rpc_port     1           RPC port register (stage 0), BAD_RPC              north strip
+flm_apb          1           APB3 slave, request and acknowledge crossing,     north strip
+                             configuration bus, global registers
+flm_timebase     1           time base, cb_sync alignment, SYNC_MISS, lane     spine
+                             stagger
+flm_lane         LANES       one sector-carrier, lane registers                spine
+flm_pkt_store    per lane    write assembly, pages, descriptors, read          spine, at
+                             sequencer, early termination, credits             SRAM pins
+flm_sram         per lane    wrapper of the SRAM, port 0 only, read register   macro row
+flm_mapper       per lane    symbol maps, 16-ary Walsh sum, preamble cover     spine
+flm_mac          per lane    gain table and pending write, lane RPC register,  spine
+                             RPC window, two 64-term signed sums
+flm_chipmux      per lane    lane control and PN seek, PN generator, chip      spine
+                             selection, spreading, saturation, chip register
+flm_outstage     1           output registers (stage 5) and chip_strobe        south strip
+flm_samp_stage   2           one 160-bit pass-through register stage           south strip
+flm_clkgate      many        wrapper of sky130_fd_sc_hd__sdlclkp               local
+flm_sync         several     two-stage synchronizer                            local
+flm_reset_sync   2           reset synchronizer with scan bypass               local
+flm_reset_stage  LANES + 5   one stage of the core reset, with scan bypass     beside its
+                                                                               unit
+===============  ==========  ================================================  ===========
 
 3.2 Time bus
 ------------

@@ -81,6 +81,63 @@ module flm #(
         .rst_n_out (apb_rst_n)
     );
 
+    // One stage of the core reset beside each unit, so that no reset net
+    // crosses the die within a cycle and every unit leaves reset in the same
+    // cycle, three clk edges after rst_n rises.
+    wire              timebase_rst_n;
+    wire              ingress_rst_n;
+    wire              rpc_rst_n;
+    wire              apb_core_rst_n;
+    wire              outstage_rst_n;
+    wire [LANES-1:0]  lane_rst_n;
+
+    flm_reset_stage u_timebase_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (timebase_rst_n)
+    );
+
+    flm_reset_stage u_ingress_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (ingress_rst_n)
+    );
+
+    flm_reset_stage u_rpc_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (rpc_rst_n)
+    );
+
+    flm_reset_stage u_apb_core_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (apb_core_rst_n)
+    );
+
+    flm_reset_stage u_outstage_reset (
+        .clk       (clk),
+        .rst_n_in  (core_rst_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (outstage_rst_n)
+    );
+
+    genvar r;
+    generate
+        for (r = 0; r < LANES; r = r + 1) begin : g_lane_reset
+            flm_reset_stage u_lane_reset (
+                .clk       (clk),
+                .rst_n_in  (core_rst_n),
+                .scan_mode (scan_mode),
+                .rst_n_out (lane_rst_n[r])
+            );
+        end
+    endgenerate
+
     // ------------------------------------------------------------------------
     // Time base
     // ------------------------------------------------------------------------
@@ -101,7 +158,7 @@ module flm #(
         .LANES (LANES)
     ) u_timebase (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (timebase_rst_n),
         .cb_sync         (cb_sync),
         .tb_aligned      (tb_aligned),
         .tb_slot         (tb_slot),
@@ -136,7 +193,7 @@ module flm #(
         .LANES (LANES)
     ) u_ingress (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (ingress_rst_n),
         .scan_en         (scan_en),
         .tb_aligned      (tb_aligned),
         .tb_epoch        (tb_epoch),
@@ -176,7 +233,7 @@ module flm #(
         .LANES (LANES)
     ) u_rpc_port (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (rpc_rst_n),
         .tb_aligned    (tb_aligned),
         .rpc_valid     (rpc_valid),
         .rpc_lane      (rpc_lane),
@@ -214,7 +271,7 @@ module flm #(
         .pready          (pready),
         .pslverr         (pslverr),
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (apb_core_rst_n),
         .scan_en         (scan_en),
         .tb_aligned      (tb_aligned),
         .sync_miss_pulse (sync_miss_pulse),
@@ -244,7 +301,7 @@ module flm #(
                 .LANES      (LANES)
             ) u_lane (
                 .clk            (clk),
-                .rst_n          (core_rst_n),
+                .rst_n          (lane_rst_n[k]),
                 .scan_en        (scan_en),
                 .lt_aligned     (lt_aligned[k]),
                 .lt_slot        (lt_slot[4*k+3:4*k]),
@@ -286,7 +343,7 @@ module flm #(
         .LANES (LANES)
     ) u_outstage (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (outstage_rst_n),
         .scan_en     (scan_en),
         .tb_aligned  (tb_aligned),
         .tb_phase    (tb_phase),
