@@ -53,9 +53,95 @@ if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
 }
 
 # ------------------------------------------------------------------------------
+# Core reset stages
+# ------------------------------------------------------------------------------
+# Each unit on the core reset has a reset stage (a register and its scan
+# bypass multiplexer) that drives the unit's reset alone. The placer weighs
+# the stage's net to hundreds of reset pins as nothing and pulls the stage to
+# the reset synchronizer: on R32 all thirteen stages lay within 50 um of it,
+# and each lane's reset net crossed the die behind them through up to 40
+# buffers (8.3 ns). Each stage goes instead to the median of its reset pins,
+# held there while the placer settles the rest, so that repair builds each
+# unit's reset tree from inside the unit.
+proc reset_stage_sinks {net} {
+    set xs {}
+    set ys {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getId]]} { continue }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            } else {
+                lassign [$inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    return [list $xs $ys]
+}
+
+proc median {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Moves each stage to its median and sets it LOCKED, or with PLACED frees the
+# stages found by the first call.
+proc place_reset_stages {status} {
+    global reset_stage_cells
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    if {$status eq "PLACED"} {
+        foreach inst $reset_stage_cells { $inst setPlacementStatus PLACED }
+        return
+    }
+    set reset_stage_cells {}
+    foreach inst [$block getInsts] {
+        if {![regexp {_reset\.stage_q\$} [$inst getName]]} { continue }
+        # before scan, the bypass multiplexer is the register's only load
+        set loads {}
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match *__mux2_* [[[lindex $loads 0] getMaster] getName]]} {
+            error "place: reset stage [$inst getName] does not drive one bypass multiplexer"
+        }
+        set bypass [lindex $loads 0]
+        set out {}
+        foreach iterm [$bypass getITerms] {
+            if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+        }
+        lassign [reset_stage_sinks $out] xs ys
+        if {![llength $xs]} { error "place: reset stage [$inst getName] resets nothing" }
+        set x [median $xs]
+        set y [median $ys]
+        $inst setLocation $x $y
+        $bypass setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        foreach cell [list $inst $bypass] {
+            $cell setPlacementStatus LOCKED
+            lappend reset_stage_cells $cell
+        }
+        puts [format "place: %s to %.1f %.1f um, the median of %d reset pins" \
+            [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $xs]]
+    }
+    if {![llength $reset_stage_cells]} { error "place: no core reset stage found" }
+}
+
+# ------------------------------------------------------------------------------
 # Placement and scan chains
 # ------------------------------------------------------------------------------
 global_placement -density $place_density
+place_reset_stages LOCKED
 
 source $flow_dir/scan_stitch.tcl
 
@@ -69,6 +155,7 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[[ord::get_db_block] fin
     -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 global_placement -density $place_density -incremental -timing_driven
+place_reset_stages PLACED
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
