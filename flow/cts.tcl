@@ -59,7 +59,6 @@ foreach inst [$block getInsts] {
 set group_limit  9
 set group_rows   3
 set group_reach  80
-set group_span   85
 
 proc gate_loads {inst} {
     foreach iterm [$inst getITerms] {
@@ -142,42 +141,22 @@ foreach inst $small_gates {
 }
 detailed_placement
 
-# A gate still far from its group, or whose group legalisation has spread
-# wide, gets a buffer from the tree builder. At 80 um from its farthest
-# register the gate drives about 40 fF, 0.24 ns of slew at ss_100C_1v60 and
-# about 0.15 ns at the typical corner. The routed clock net of a group runs
-# about 35 um longer than the half perimeter of its registers' box, and on
-# R30 and R33 a net of 128 um gave 148 ps at the typical corner in sign-off
-# and one of 155 um about 161 ps: a box over 85 um leaves no margin.
-set far_gates  0
-set wide_gates 0
+# A gate still far from its group gets a buffer from the tree builder. At
+# 80 um from its farthest register the gate drives about 40 fF, 0.24 ns of
+# slew at ss_100C_1v60 and about 0.15 ns at the typical corner.
+set far_gates 0
 foreach inst $small_gates {
     lassign [$inst getLocation] gate_x gate_y
-    set low_x $gate_x
-    set low_y $gate_y
-    set high_x $gate_x
-    set high_y $gate_y
-    set far 0
     foreach iterm [gate_loads $inst] {
         lassign [[$iterm getInst] getLocation] x y
         if {abs($x - $gate_x) + abs($y - $gate_y) > $group_reach * 1000} {
-            set far 1
+            lappend large_gates $inst
+            incr far_gates
+            break
         }
-        set low_x  [expr {min($low_x, $x)}]
-        set low_y  [expr {min($low_y, $y)}]
-        set high_x [expr {max($high_x, $x)}]
-        set high_y [expr {max($high_y, $y)}]
-    }
-    if {$far} {
-        lappend large_gates $inst
-        incr far_gates
-    } elseif {($high_x - $low_x) + ($high_y - $low_y) > $group_span * 1000} {
-        lappend large_gates $inst
-        incr wide_gates
     }
 }
-puts "clock gates: [llength $small_gates] drive their groups, $far_gates of them from over $group_reach um away\
-    and $wide_gates over a box of $group_span um"
+puts "clock gates: [llength $small_gates] drive their groups, $far_gates of them from over $group_reach um away"
 
 # ------------------------------------------------------------------------------
 # Clock trunk
