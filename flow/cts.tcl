@@ -49,15 +49,12 @@ foreach inst [$block getInsts] {
 # Clock gates beside their registers
 # ------------------------------------------------------------------------------
 # Each gate of the RTL drives one group of at most nine flip-flops. The gate
-# moves to the middle of its group, and the group closes up round it in a
-# block of three rows, so that the gate drives the group without a buffer and
+# moves to the middle of its group, and the group closes up round it to a
+# tenth of its spread, so that the gate drives the group without a buffer and
 # takes about as long as a leaf buffer with its cluster. The gates stay as
-# they are, without copies. Closed up to a point instead, a group was laid
-# out by legalisation along one row: on R33 lane 0's RPC group 11 spanned
-# 98 um, its clock net 155 um, and its registers' clock pins read about 161 ps
-# at the typical corner, over the 150 ps that sign-off allows.
+# they are, without copies.
 set group_limit  9
-set group_rows   3
+set group_shrink 0.1
 set group_reach  80
 
 proc gate_loads {inst} {
@@ -83,38 +80,6 @@ proc load_middle {inst} {
     return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
-# Places a group's registers in a block of up to three rows round a middle,
-# in the order of their rows and then of their places in a row, one register
-# width apart. Legalisation then moves each only as far as the rows demand.
-proc group_block {loads middle_x middle_y} {
-    global group_rows
-    set registers [lsort -command compare_place [lmap iterm $loads { $iterm getInst }]]
-    set count [llength $registers]
-    set rows  [expr {min($group_rows, $count)}]
-    set per_row [expr {($count + $rows - 1) / $rows}]
-    set height [[[lindex $registers 0] getMaster] getHeight]
-    set width 0
-    foreach register $registers {
-        set width [expr {max($width, [[$register getMaster] getWidth])}]
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        set row    [expr {$index / $per_row}]
-        set column [expr {$index % $per_row}]
-        [lindex $registers $index] setLocation \
-            [expr {round($middle_x + ($column - ($per_row - 1) / 2.0) * $width)}] \
-            [expr {round($middle_y + ($row - ($rows - 1) / 2.0) * $height)}]
-    }
-}
-
-# Orders registers by row, then by place in the row.
-proc compare_place {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    if {$ay != $by} { return [expr {$ay < $by ? -1 : 1}] }
-    if {$ax != $bx} { return [expr {$ax < $bx ? -1 : 1}] }
-    return 0
-}
-
 set clock_gates {}
 set large_gates {}
 set small_gates {}
@@ -130,7 +95,12 @@ foreach inst [$block getInsts] {
     lappend small_gates $inst
     lassign [load_middle $inst] middle_x middle_y
     $inst setLocation $middle_x $middle_y
-    group_block $loads $middle_x $middle_y
+    foreach iterm $loads {
+        set register [$iterm getInst]
+        lassign [$register getLocation] x y
+        $register setLocation [expr {round($middle_x + $group_shrink * ($x - $middle_x))}] \
+                              [expr {round($middle_y + $group_shrink * ($y - $middle_y))}]
+    }
 }
 detailed_placement
 
