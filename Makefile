@@ -105,12 +105,13 @@ $(eval $(call stage,pdn,$(FLOW_DIR)/1_floorplan.odb,,2_pdn.odb))
 $(eval $(call stage,place,$(FLOW_DIR)/2_pdn.odb,flow/scan_stitch.tcl,3_place.odb))
 $(eval $(call stage,cts,$(FLOW_DIR)/3_place.odb,,4_cts.odb))
 $(eval $(call stage,route,$(FLOW_DIR)/4_cts.odb,,5_route.odb))
+$(eval $(call stage,clock_slew,$(FLOW_DIR)/5_route.odb,,5_1_clock_slew.odb))
 
 # ------------------------------------------------------------------------------
 # Final database, GDS and picture
 # ------------------------------------------------------------------------------
-$(STAMPS)/finish: FORCE $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb
-	scripts/stamp $@ -- $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(call hook,finish)
+$(STAMPS)/finish: FORCE $(FLOW_COMMON) $(FLOW_DIR)/5_1_clock_slew.odb
+	scripts/stamp $@ -- $(FLOW_COMMON) $(FLOW_DIR)/5_1_clock_slew.odb flow/finish.tcl flow/merge_gds.py flow/picture.tcl $(call hook,finish)
 
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/finish
 	mkdir -p $(LOGS)
@@ -236,7 +237,7 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 early: $(FLOW_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/flm.toml --early $(FLOW_DIR)/3_place.def
 
-ci-flow: $(FLOW_DIR)/5_route.odb check-floorplan early
+ci-flow: $(FLOW_DIR)/5_1_clock_slew.odb check-floorplan early
 	$(PNR_RUN) flow/check.tcl 2>&1 | tee $(LOGS)/check.log
 
 clean:

@@ -6,7 +6,7 @@
 # negative slack that signoff/pending does not list.
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_1_clock_slew.odb
 set ::clock_tree_built 1
 
 set block [ord::get_db_block]

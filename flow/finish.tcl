@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_1_clock_slew.odb
 set ::clock_tree_built 1
 read_constraints
 
