@@ -1,0 +1,120 @@
+.. ============================================================================
+.. r32_reset_stages.rst
+.. Pipelined core reset, its placement and the sign-off of both revisions
+.. ============================================================================
+
+===============================================
+R32 and R33 Pipelined Core Reset and Sign-off
+===============================================
+
+S08 signed off R30 with 0.053 ns of recovery slack on the core reset, under
+the 0.3 ns below which the reset distribution is to be redesigned (run
+record R17, section 5). The runs below replace the die crossing by a reset
+stage beside each unit. Each layout is a whole flow from synthesis at 8
+threads, from a checkout of the commit named. The slack is the flow's own
+timer on extracted wires, the asynchronous paths are read from the same
+database with the flow's constraints, and the clock figures come from the
+project's clock check at ss_100C_1v60 with the 5% late derate.
+
+1 Cause
+=======
+
+On R30 the core reset synchronizer (u_clk_reset_sync) drives the reset pins
+of every unit on clk through its scan_mode mux: 6,518 pins over the whole
+die (741 in each lane). Nothing sets where that tree goes, so the repair builds it for
+slew and fanout, and its deepest branch runs from the north strip to lane
+0's chip registers in the south-west through 35 buffers, 8.5 ns of the
+9.688 ns period. The recovery slack is what that tree happens to leave:
+1.098 ns on R17, whose tree was built stronger for the scan_mode paths,
+and 0.049 ns in the flow and 0.053 ns in S08 on R30.
+
+2 Change
+========
+
+Commit ``72d9b97`` adds one reset stage (flm_reset_stage) for each unit on
+the core reset: the time base, the ingress, the RPC port, the core side of
+the APB slave, the output stage and each of the eight lanes, thirteen in
+all. A stage is one register, cleared at once by the synchronized reset and
+set on the next clk edge, with the same scan bypass as the synchronizer.
+The synchronizer now drives only the thirteen stages, and each stage only
+its own unit, so every unit still leaves reset in the same cycle, one clk
+cycle later than before (the third edge after rst_n rises). Assertion is
+unchanged, so the minimum reset length stays 200 ns; the specification's
+resets section says so (Invermere-FLM Specification, section 2.2). Synthesis
+keeps the thirteen registers apart, and its cell count went from 87,672 to
+87,438. The bench's nine runs pass on the new RTL, resets among them, with
+both resets pulsed at 200 ns (``signoff run --only bench``, 799 s).
+
+3 Stages Left to the Placer (R32)
+=================================
+
+R32 is the flow on commit ``72d9b97``. The placer weighs a net of hundreds
+of pins as almost nothing, so it pulled all thirteen stages to within 50 um
+of the synchronizer, at about (1,845, 1,420) um. Each lane's reset tree
+then started there and still crossed the die: lane 6's deepest branch ran
+through 40 buffers, 8.3 ns. The recovery slack rose to +0.606 ns, by
+chance of where the clock reached the stages, not by design.
+
+4 Stages at the Median of Their Pins (R33)
+==========================================
+
+Commit ``6dac1ef`` moves each stage and its bypass mux, after the first
+global placement, to the median of its unit's reset pins, and holds them
+there (LOCKED) through the scan stitch and the timing-driven placement, then
+frees them for repair and legalization. The log names each move; lane 0's
+stage went to (600.6, 1,096.3) um and lane 7's to (3,045.7, 927.9) um. The
+recovery paths from the synchronizer now end at the thirteen stages, and the
+worst of them (to the output stage's register in the south strip) keeps
+2.205 ns. The worst asynchronous path in the flow is now the assertion from
+the rst_n pin, timed at 9.688 ns by the SDC: in shift mode the pin drives
+each stage's bypass mux, and the output stage's sinks span the die's width.
+
+=====================================  ============  ============  ============
+Figure                                 R30           R32           R33
+=====================================  ============  ============  ============
+Commit                                 ``ea033c7``   ``72d9b97``   ``6dac1ef``
+Synthesized cells                      87,672        87,438        87,438
+Setup slack                            +0.039 ns     +0.123 ns     +0.112 ns
+Hold slack                             +0.081 ns     +0.075 ns     +0.088 ns
+Worst recovery slack from a register  +0.049 ns     +0.606 ns     +2.205 ns
+Assertion slack from rst_n (9.688 ns)  +1.332 ns     +0.900 ns     +0.454 ns
+Global route overflow                  4,798         2,915         4,255
+Detailed route violations              0             0             0
+clk insertion delay, ss                4.212 ns      4.410 ns      4.142 ns
+clk spread, ss                         0.387 ns      0.527 ns      0.390 ns
+clk insertion delay, ff                1.520 ns      1.571 ns      1.499 ns
+clk spread, ff                         0.144 ns      0.167 ns      0.151 ns
+=====================================  ============  ============  ============
+
+On R32 the worst recovery path started at lane 6's stage, beside the
+synchronizer, and ended in that lane's store (+0.606 ns).
+
+5 Clock-pin Slew at the Typical Corner (R34, R35)
+==================================================
+
+Sign-off holds every register clock pin to 150 ps at tt_025C_1v80, and S08
+passed R30 with 147.86 ps. Before R33's sign-off reached its clocks check,
+its clock pins were read at the typical corner with the flow's extracted
+wires, once with the max and once with the min rules: lane 0's RPC group 11
+read 172 and 151 ps, against 159 and 137 ps at S08's worst pin on R30, which
+sign-off put at 147.86 ps. The group's gate drives its eight registers along
+one row, 98 um wide, on a 155 um net. R33 would very likely have failed.
+
+R34 tried to keep the groups compact at the clock tree step instead: each
+group closed up round its gate in a block of three rows, and a gate whose
+group still spanned a box over 85 um got a buffer from the tree builder
+(24 gates). Legalisation spread the blocks again (57 groups over 80 um
+against 62), and the router took one group's net round a crowded spot:
+lane 7's entry 25 gate drove a 283 um net for a 65 um box, about 212 ps at
+the typical corner. Setup fell to +0.030 ns and the overflow rose to 6,907.
+Both changes were reverted (commits ``1e0ad44`` and ``e7d153f``).
+
+A slow clock net is known only once routed, so commit ``5c20822`` adds a
+stage after routing (flow/clock_slew.tcl). It extracts the routed layout,
+reads every register clock pin at ss_100C_1v60, and gives each clock net
+with a pin over 245 ps a clkbuf_8 at the middle of its registers, routed
+incrementally. Across R30's pins sign-off's typical figure was 0.58 of the
+slow one (147.86 ps for 254.76 ps), so 245 ps is about 142 ps there. The
+SRAMs' clock pins are left out, as sign-off leaves them out of this limit.
+The stage fails if a net is still over after the buffers. R35 is R33 with
+this stage.
