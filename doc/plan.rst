@@ -599,6 +599,15 @@ the gate's load stays near that of a leaf buffer. The gate taps' trees come
 out one level shallower than the register taps' trees, which makes up for
 the gate itself.
 
+Register clock pins are held to 150 ps at the typical corner. Where
+legalisation spreads a group along one row, or the router takes its net
+round a crowded spot, the gate's pins can come out over that, and only the
+routed wires show it. A stage after routing therefore reads every register
+clock pin at ss_100C_1v60 on the extracted wires and gives each clock net
+with a pin over 245 ps, about 142 ps at the typical corner, a clkbuf_8 at
+the middle of its registers (flow/clock_slew.tcl). On R35 that was one gate
+net, lane 0's RPC group 11.
+
 The taps' trees still differ in depth with their pin counts and spans, and
 the strip taps lie at the end of longer column wires. A trim step after the
 build therefore times the latest register below each tap. A tap that is
