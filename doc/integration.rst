@@ -30,10 +30,13 @@ R05    routed layout of commit ``9f92117``, the base revision before the
 S02    whole sign-off of R05's layout, which failed on one clock item
 V01    hand-off views of R05's layout, their checks, and an IR-drop
        estimate with the supplies fed at the strap ends
-R30    routed layout of commit ``ea033c7``, the current base revision,
-       on the frozen outline
+R30    routed layout of commit ``ea033c7``, on the frozen outline
 E06    revision B, made by the ECO script on R30's database
 S08    whole sign-off of R30, and S09 that of E06 (run record R17)
+R35    routed layout of commit ``5c20822``, the current base revision,
+       with the pipelined core reset and the clock-slew stage
+E09    revision B, made by the ECO script on R35's database
+S12    whole sign-off of R35, and S13 that of E09 (run record R32)
 =====  ===============================================================
 
 The base revision is signed off (S08). Revision B is not. Section 12 lists
@@ -57,8 +60,8 @@ Chip output budget       3.9 ns                      5.33 ns
 Pass-through budget      3.9 ns                      4.85 ns
 Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.sdc
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
-Layout                   R30                         E06
-Changed instances        none                        881 (0.79%), at most 3%
+Layout                   R35                         E09
+Changed instances        none                        1,107 (0.98%), at most 3%
 Sign-off                 S08, SIGNOFF PASS           none whole: S09 killed for
                                                      memory, S09b partial
 =======================  ==========================  ===================================
@@ -128,7 +131,7 @@ chip's met5 must reach through it to abut the straps.
 ======
 
 The pins lie on the edges below. Positions are in die coordinates from the
-south-west corner, along the edge (R30, which places them as R17 did).
+south-west corner, along the edge (R35, which places them as R17 did).
 
 =====  =====  =====  ==================================================
 Edge   Layer  Pins   Contents
@@ -150,7 +153,7 @@ East   met3   168    samp_out[159:0] at y = 11.22 to 227.46 um (base),
 =====  =====  =====  ==================================================
 
 The south edge keeps a window from x = 2,338.52 to 2,838.52 um free of pins
-in the base revision (R30, revision B window check). Revision B places
+in the base revision (R35, revision B window check). Revision B places
 samp_out there, so the chip's demodulator routes should approach the block
 from the south in that revision. Its edges differ from the base as follows.
 
@@ -158,7 +161,7 @@ from the south in that revision. Its edges differ from the base as follows.
 Edge   Layer  Pins   Contents in revision B
 =====  =====  =====  ==================================================
 South  met2   353    as in the base, and samp_out[159:0] in the window
-                     at x = 2,340.71 to 2,836.59 um in bit order (E06)
+                     at x = 2,340.71 to 2,836.59 um in bit order (E09)
 East   met3   8      scan_out only
 =====  =====  =====  ==================================================
 
@@ -171,7 +174,7 @@ section 2.1). They are as follows.
 =====  ==================  =========  ============================================
 Pin    func                shift      Sinks
 =====  ==================  =========  ============================================
-clk    9.688 ns            40 ns      24,404 flip-flops and the eight SRAMs,
+clk    9.688 ns            40 ns      24,417 flip-flops and the eight SRAMs,
        (103.2192 MHz)                 through a balanced tree from the north
                                       edge with one level of clock gating
 pclk   20 ns (50 MHz)      40 ns      86 flip-flops of the APB3 slave, local
@@ -200,16 +203,16 @@ pclk   revision B  pending       pending       pending
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
-clock tree paths, without on-chip variation, as follows (views of R30 and
-E06, which agree to 1 ps, since the ECO keeps the clock tree). The values
+clock tree paths, without on-chip variation, as follows (views of R35 and
+E09, which agree to 1 ps, since the ECO keeps the clock tree). The values
 at 0.3 ns are interpolated in the tables, as a timer does.
 
 =====  =========  ============  ============  ============  ============
 Clock  Slew       ss, earliest  ss, latest    ff, earliest  ff, latest
 =====  =========  ============  ============  ============  ============
-clk    0 ns       3.515 ns      3.884 ns      1.265 ns      1.402 ns
-clk    0.3 ns     3.648 ns      4.017 ns      1.322 ns      1.459 ns
-pclk   0 ns       0.543 ns      0.553 ns      0.213 ns      0.219 ns
+clk    0 ns       3.468 ns      3.840 ns      1.246 ns      1.390 ns
+clk    0.3 ns     3.601 ns      3.973 ns      1.303 ns      1.447 ns
+pclk   0 ns       0.586 ns      0.592 ns      0.228 ns      0.232 ns
 =====  =========  ============  ============  ============  ============
 
 The tree stands against its limits as follows, at ss_100C_1v60. It is the
@@ -219,9 +222,9 @@ unchanged.
 =========================================  ========  ========  =====
 Quantity                                   Limit     Measured  Run
 =========================================  ========  ========  =====
-clk insertion delay, latest register with  4.5 ns    4.212 ns  R30
+clk insertion delay, latest register with  4.5 ns    4.142 ns  R35
 5% late derate
-clk spread of the register arrivals        0.6 ns    0.387 ns  R30
+clk spread of the register arrivals        0.6 ns    0.390 ns  R35
 Port register arrival against the mean     0.5 ns    0.151 ns  S08
 =========================================  ========  ========  =====
 
@@ -355,13 +358,15 @@ shift  1        1          both clocks at 25 MHz, resets act from their
 
 There are eight chains, each from scan_in[k] to scan_out[k]. No chain mixes
 clk and pclk flip-flops, so none needs a lockup latch. The chains are as
-follows (R05, stitch report).
+follows (R35, stitch report).
 
 =============  =====  ======
 Chains         Clock  Length
 =============  =====  ======
-0, 3           clk    3,487
-1, 2, 4, 5, 6  clk    3,486
+0              clk    3,491
+1              clk    3,488
+2, 4, 5, 6     clk    3,489
+3              clk    3,490
 7              pclk   86
 =============  =====  ======
 

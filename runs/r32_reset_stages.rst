@@ -76,7 +76,7 @@ Commit                                 ``ea033c7``   ``72d9b97``   ``6dac1ef``
 Synthesized cells                      87,672        87,438        87,438
 Setup slack                            +0.039 ns     +0.123 ns     +0.112 ns
 Hold slack                             +0.081 ns     +0.075 ns     +0.088 ns
-Worst recovery slack from a register  +0.049 ns     +0.606 ns     +2.205 ns
+Recovery slack from a register         +0.049 ns     +0.606 ns     +2.205 ns
 Assertion slack from rst_n (9.688 ns)  +1.332 ns     +0.900 ns     +0.454 ns
 Global route overflow                  4,798         2,915         4,255
 Detailed route violations              0             0             0
@@ -118,3 +118,36 @@ slow one (147.86 ps for 254.76 ps), so 245 ps is about 142 ps there. The
 SRAMs' clock pins are left out, as sign-off leaves them out of this limit.
 The stage fails if a net is still over after the buffers. R35 is R33 with
 this stage.
+
+On R35 (commit ``5c20822``; the flow is R33's to the end of routing, which
+it repeats exactly) the stage read one net over the limit, lane 0's RPC
+group 11 at 278 ps, and buffered it. Read again as above, the worst register
+clock pin at the typical corner now lies between 133 and 160 ps on the min
+and max rules, at a leaf buffer of the north tap of column 1, and about
+146 ps by the weights that fit S08; lane 0's group is no longer among the
+slowest. Revision B's ECO on R35 is E09.
+
+=====================================  ============  ============
+Figure                                 R35           E09
+=====================================  ============  ============
+Commit                                 ``5c20822``   ``5c20822``
+Setup slack                            +0.112 ns     +0.104 ns
+Hold slack                             +0.088 ns     +0.088 ns
+Global route overflow                  4,255         not read
+Detailed route violations              0             0
+Clock buffers added by the stage       1             none (frozen)
+clk insertion delay, ss                4.142 ns      as R35
+clk spread, ss                         0.390 ns      as R35
+clk insertion delay, ff                1.499 ns      as R35
+clk spread, ff                         0.151 ns      as R35
+ECO instances changed                  n/a           1,107 (0.98%)
+samp_out pins                          east edge     x = 2,340.71 to
+                                                     2,836.59 um
+=====================================  ============  ============
+
+The project's own checks pass on both: scan shift through the eight chains
+(both revisions), the clock check at both corners and modes, the four-state
+reset simulation, equivalence of each final netlist with the RTL, the
+revision B window, the mcon cuts and the ECO share. The views of both
+revisions build and pass their LEF and port checks (``make views
+views-revb``).
