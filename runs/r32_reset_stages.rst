@@ -151,3 +151,70 @@ reset simulation, equivalence of each final netlist with the RTL, the
 revision B window, the mcon cuts and the ECO share. The views of both
 revisions build and pass their LEF and port checks (``make views
 views-revb``).
+
+6 S12, the Whole Sign-off of R35
+================================
+
+S12 ran ``signoff run signoff/flm.toml --record`` at 8 jobs from the
+project's folder on a copy of R35's files. It took 126 minutes, 37 of them
+beside revision B's first sign-off try, and ended as follows.
+
+::
+
+    PASS  ir           2 of 2 items passed, 3298 s
+    PASS  clocks       16 of 16 items passed, 4667 s
+    PASS  gatesim      18 of 18 items passed, 5078 s
+    PASS  lvs          10 of 10 items passed, 5176 s
+    PASS  rtl          6 of 6 items passed, 5408 s
+    PASS  drc          3 of 3 items passed, 6346 s
+    PASS  mutants      2 of 2 items passed, 7508 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS flm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+S12 also passed lock, design, size, structure, bench, equiv, grid, crossings,
+coverage, antenna, placement, macros, electrical, parasitics, slack, corners,
+power, exceptions, constrained and sdc. Its figures are these, beside S08's
+on R30.
+
+==================================  ==============  ==============
+Figure                              S08 (R30)       S12 (R35)
+==================================  ==============  ==============
+Worst setup slack, func, ss         +0.071 ns       +0.365 ns
+Worst recovery slack, func, ss      +0.053 ns       +2.270 ns
+Worst recovery slack, shift, ss     not read        +0.365 ns
+Worst hold or removal slack         +0.082 ns       +0.083 ns
+Port register skew, clk, ss         0.151 ns        0.127 ns
+Clock-pin slew, tt (limit 150 ps)   147.86 ps       149.92 ps
+Mean clk arrival, ss / tt / ff      3.717 / 2.071   3.649 / 2.029
+                                    / 1.383 ns      / 1.355 ns
+Power, workload, tt                 184.4 mW        185.8 mW
+IR drop, worst rail                 0.93 mV         0.93 mV
+Mutants, all and control            29 of 30,       28 of 30,
+                                    19 of 20        19 of 20
+Coverage, lines and branches        99.4%, 98.0%    99.4%, 97.8%
+==================================  ==============  ==============
+
+The worst recovery path in the functional mode now runs from the
+synchronizer to the output stage's reset stage, and no recovery path crosses
+the die within a cycle. In shift mode the stages are bypassed, and the worst
+path is the assertion from the rst_n pin to the output registers, timed at
+9.688 ns (+0.365 ns). The worst hold figure is a removal check of the APB
+slave's read data at ff_n40C_1v95, from the pclk reset synchronizer.
+
+The clock-pin slew passes by 0.08 ps, at a register on the leaf buffer of
+column 1's north tap that the clock-slew stage had read at about 240 ps at
+ss_100C_1v60, under its limit of 245 ps. On that clkbuf_16 leaf net the
+typical figure is 0.62 of the slow one, not the 0.58 of the gate nets from
+which the limit was set, so the limit leaves no margin on such nets. A limit
+of about 230 ps would have buffered it; it is not changed here, since S12
+signed off this layout.
+
+The mutants check caught 28 of 30 over all modules. Besides the clock gate
+survivor of S08, a new one survives in the reset stage: lane 0's bypass
+condition inverted, so that in the functional mode lane 0 takes the
+synchronizer's output and leaves reset one cycle before the other units.
+In that cycle every input of the lane still holds its reset value, and the
+bench sees no difference. Whether any register of the lane can differ
+after that cycle has not been shown, so it is listed as a weakness; a bench
+assertion that every unit's reset rises in the same cycle would catch it.
