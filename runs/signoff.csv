@@ -2,16 +2,16 @@ name,figure,value
 flm,bench_chip_interval_cycles,84
 flm,bench_cycles,872054
 flm,bench_idle_slots,0
-flm,cell_area_um2,1.41165e+06
+flm,cell_area_um2,1.42651e+06
 flm,core_area_um2,6.06101e+06
 flm,die_area_um2,6.11823e+06
-flm,excepted_endpoints,13444
+flm,excepted_endpoints,13496
 flm,exceptions,10
-flm,hold_slack_ns,0.081851
+flm,hold_slack_ns,0.083472
 flm,max_delays_ns,9.688
 flm,period_ns,9.688
-flm,power_mw,184.374
-flm,setup_slack_ns,0.053098
-flm,synth_cells,87664
-flm,timed_endpoints,124376
-flm,wire_length_um,7.67733e+06
+flm,power_mw,185.785
+flm,setup_slack_ns,0.36478
+flm,synth_cells,87430
+flm,timed_endpoints,124441
+flm,wire_length_um,8.01722e+06
