@@ -39,8 +39,7 @@ E09    revision B, made by the ECO script on R35's database
 S12    whole sign-off of R35, and S13 that of E09 (run record R32)
 =====  ===============================================================
 
-The base revision is signed off (S08). Revision B is not. Section 12 lists
-what remains open.
+The base revision is signed off (S12). Revision B is not yet: its whole sign-off S13 had not ended when this was written. Section 12 lists what remains open.
 
 2 Revisions
 ===========
@@ -62,8 +61,7 @@ Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.s
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
 Layout                   R35                         E09
 Changed instances        none                        1,107 (0.98%), at most 3%
-Sign-off                 S08, SIGNOFF PASS           none whole: S09 killed for
-                                                     memory, S09b partial
+Sign-off                 S12, SIGNOFF PASS           S13 not ended
 =======================  ==========================  ===================================
 
 3 Views
@@ -188,16 +186,15 @@ The port budgets of section 6 count from the mean clock arrival at the
 block's registers. The chip's tree must therefore deliver clk to the block's
 pin earlier than to the chip's own sinks by that mean, and likewise pclk.
 The mean latency, midway between the early and late arrival with 5% on-chip
-variation, is the figure that sign-off prints at its end. R05's figures
-(S02: 4.914 ns at ss for clk) no longer hold, since the tree was rebuilt.
-Revision B keeps the base's clock tree; its own figures are pending, since
-S09 did not end.
+variation, is the figure that sign-off prints at its end. Earlier figures
+(S02 on R05, S08 on R30) no longer hold, since the tree was rebuilt.
+Revision B keeps the base's clock tree.
 
 =====  ==========  ============  ============  ============  =====
 Clock  Revision    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Run
 =====  ==========  ============  ============  ============  =====
-clk    base        3.717 ns      2.071 ns      1.383 ns      S08
-pclk   base        0.746 ns      0.418 ns      0.285 ns      S08
+clk    base        3.649 ns      2.029 ns      1.355 ns      S12
+pclk   base        0.855 ns      0.476 ns      0.321 ns      S12
 clk    revision B  pending       pending       pending
 pclk   revision B  pending       pending       pending
 =====  ==========  ============  ============  ============  =====
@@ -225,7 +222,7 @@ Quantity                                   Limit     Measured  Run
 clk insertion delay, latest register with  4.5 ns    4.142 ns  R35
 5% late derate
 clk spread of the register arrivals        0.6 ns    0.390 ns  R35
-Port register arrival against the mean     0.5 ns    0.151 ns  S08
+Port register arrival against the mean     0.5 ns    0.127 ns  S12
 =========================================  ========  ========  =====
 
 The first two figures come from the project's clock check, the third from
@@ -262,8 +259,8 @@ slack over both modes is as follows.
 ==========  ===================  ===================  =====
 Revision    Setup, ss_100C_1v60  Hold, ff_n40C_1v95   Run
 ==========  ===================  ===================  =====
-base        +0.071 ns            +0.082 ns            S08
-revision B  +0.108 ns            +0.082 ns            S09
+base        +0.365 ns            +0.083 ns            S12
+revision B  met                  met                  S13*
 ==========  ===================  ===================  =====
 
 6.1 Values at the pins
@@ -376,14 +373,14 @@ Chains         Clock  Length
 The supplies are vccd1 and vssd1. Their pins are the block's horizontal met5
 straps, 1.60 um wide and 3,481.74 um long, 35 of each supply at a pitch of
 50 um. The chip grid can join them only at their west and east ends, since
-met5 is the top metal. The block's power is as follows (S08, sustained
+met5 is the top metal. The block's power is as follows (S12, sustained
 workload, tt_025C_1v80).
 
 ===============  ========
 Part             Power
 ===============  ========
-Total            184.4 mW
-Clock            53.4 mW
+Total            185.8 mW
+Clock            54.1 mW
 Eight SRAMs      54.9 mW
 Leakage          0.14 mW
 ===============  ========
@@ -396,7 +393,7 @@ depends on where its straps are fed, as follows.
 ===========================================  =========  =========  =====
 Feed                                         vccd1      vssd1      Run
 ===========================================  =========  =========  =====
-every strap held along its length,           0.86 mV    0.93 mV    S08
+every strap held along its length,           0.86 mV    0.93 mV    S12
 workload power
 both ends of every strap, 358 mW at          45.9 mV    45.1 mV    V01
 activity 0.1 (ss_100C_1v60)
@@ -426,10 +423,10 @@ samp_in[159:0] reaches samp_out[159:0] through exactly two register stages
 of clk, so samp_out in cycle t + 2 equals samp_in in cycle t. The stages have
 no reset, and samp_out is unknown for two cycles after clk starts
 (Invermere-FLM Interface, section 9). The specification plans the two
-stages at one third and two thirds of the core width. In R30 both stand in
-the south strip between x = 1,806 and 3,012 um, so each samp_in bit runs
-1.8 to 3.0 mm from its pin to the first stage. The port budgets of section 6
-are met in both revisions all the same (S08, S09).
+stages at one third and two thirds of the core width. In R35 both stand in
+the south strip between x = 1,427 and 3,080 um, so each samp_in bit runs
+1.4 to 3.1 mm from its pin to the first stage. The port budgets of section 6
+are met in both revisions all the same (S12, and the slack check of S13).
 
 11 Scheduler and Software
 =========================
@@ -474,12 +471,11 @@ The items below are open. Each will change a figure of these notes.
 ==================================  =================================================
 Item                                State
 ==================================  =================================================
-Sign-off                            base signed off by S08;
-                                    revision B has no whole sign-off: S09 was
-                                    killed for memory (run record R17)
-Reset recovery slack                0.053 ns in S08, under the 0.3 ns below which
-                                    the reset distribution is to be redesigned
-Clock insertion delay               within its limit, 0.21 ns over the 4.0 ns
+Sign-off                            base signed off by S12; revision B's
+                                    S13 had not ended (run record R32)
+Clock-pin slew, typical corner      149.92 ps in S12 against 150 ps, with no
+                                    margin (run record R32, section 6)
+Clock insertion delay               within its limit, 0.14 ns over the 4.0 ns
                                     budget (section 5.1)
 SRAM timing and power               typical view only, so the Liberty models and the
                                     power figures are estimates

@@ -218,3 +218,29 @@ In that cycle every input of the lane still holds its reset value, and the
 bench sees no difference. Whether any register of the lane can differ
 after that cycle has not been shown, so it is listed as a weakness; a bench
 assertion that every unit's reset rises in the same cycle would catch it.
+
+7 S13, the Whole Sign-off of E09
+================================
+
+S13 runs ``signoff run signoff/flm_revb.toml -D build=... --record`` on a
+copy of R35's and E09's files. A first try beside S12, at 4 jobs, was
+stopped for memory after 52 minutes, with 11 checks passed; a second, at 2
+jobs, was stopped by hand after 26 minutes, since its mutants check would
+have taken about two hours. The third, at 6 jobs, started when S12 was in
+its mutants check. When this record was written it had passed 26 checks and
+failed none; these are its last lines then.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 1756 s
+    PASS  lvs          10 of 10 items passed, 4919 s
+    PASS  power        4 of 4 items passed, 5730 s
+    PASS  clocks       16 of 16 items passed, 6878 s
+    PASS  ir           2 of 2 items passed, 6969 s
+    PASS  drc          3 of 3 items passed, 7181 s
+    PASS  routing      6 of 6 items passed, 7621 s
+
+It had also passed lock, design, size, structure, equiv, antenna, crossings,
+bench, placement, grid, coverage, macros, parasitics, electrical, slack,
+corners, exceptions, constrained and sdc, and was still running gatesim,
+rtl and mutants. Revision B is therefore not signed off in this record.

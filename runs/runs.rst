@@ -132,6 +132,20 @@ S09b   E06         layout    PARTIAL: clocks, sdc, exceptions, constrained,  r17
                    checks,   LVS, routing and DRC PASS
                    revision
                    B
+S10    E06         all,      stopped after 43 min to give S11 the memory,    r32_reset_stages
+                   revision  with 16 checks PASS, frozen, slack and
+                   B         electrical among them
+S11    R33         all,      stopped after 50 min, when R33's clock pins     r32_reset_stages
+                   stopped   were found over 150 ps at the typical corner;
+                             LVS, slack, electrical and power PASS
+S12    R35         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r32_reset_stages
+                             gatesim and mutants among them; figures
+                             recorded
+S13    E09         all,      two tries stopped (memory beside S12; 2 jobs,   r32_reset_stages
+                   revision  too slow); the run at 6 jobs had passed 26
+                   B         checks, frozen, DRC, LVS, slack and clocks
+                             among them, and had not ended when the run
+                             table was written
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
                    layout,   drc stopped after an hour
