@@ -61,7 +61,7 @@ Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.s
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
 Layout                   R35                         E09
 Changed instances        none                        1,107 (0.98%), at most 3%
-Sign-off                 S12, SIGNOFF PASS           S13 not ended
+Sign-off                 S12, SIGNOFF PASS           S13 in progress
 =======================  ==========================  ===================================
 
 3 Views

@@ -227,7 +227,7 @@ copy of R35's and E09's files. A first try beside S12, at 4 jobs, was
 stopped for memory after 52 minutes, with 11 checks passed; a second, at 2
 jobs, was stopped by hand after 26 minutes, since its mutants check would
 have taken about two hours. The third, at 6 jobs, started when S12 was in
-its mutants check. When this record was written it had passed 26 checks and
+its mutants check. When this record was written it had passed 28 checks and
 failed none; these are its last lines then.
 
 ::
@@ -239,8 +239,10 @@ failed none; these are its last lines then.
     PASS  ir           2 of 2 items passed, 6969 s
     PASS  drc          3 of 3 items passed, 7181 s
     PASS  routing      6 of 6 items passed, 7621 s
+    PASS  rtl          6 of 6 items passed, 8659 s
+    PASS  gatesim      18 of 18 items passed, 8742 s
 
 It had also passed lock, design, size, structure, equiv, antenna, crossings,
 bench, placement, grid, coverage, macros, parasitics, electrical, slack,
-corners, exceptions, constrained and sdc, and was still running gatesim,
-rtl and mutants. Revision B is therefore not signed off in this record.
+corners, exceptions, constrained and sdc, and was still running its mutants
+check. Revision B is therefore not signed off in this record.

@@ -142,10 +142,10 @@ S12    R35         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r32
                              gatesim and mutants among them; figures
                              recorded
 S13    E09         all,      two tries stopped (memory beside S12; 2 jobs,   r32_reset_stages
-                   revision  too slow); the run at 6 jobs had passed 26
-                   B         checks, frozen, DRC, LVS, slack and clocks
-                             among them, and had not ended when the run
-                             table was written
+                   revision  too slow); the run at 6 jobs had passed 28
+                   B         checks, frozen, DRC, LVS, slack, clocks and
+                             gatesim among them, and was in its mutants
+                             check when the run table was written
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
                    layout,   drc stopped after an hour
