@@ -39,7 +39,9 @@ E09    revision B, made by the ECO script on R35's database
 S12    whole sign-off of R35, and S13 that of E09 (run record R32)
 =====  ===============================================================
 
-The base revision is signed off (S12). Revision B is not yet: its whole sign-off S13 had not ended when this was written. Section 12 lists what remains open.
+The base revision is signed off (S12). Revision B is not yet: its whole
+sign-off S13 had not ended when this was written. Section 12 lists what
+remains open.
 
 2 Revisions
 ===========
