@@ -61,6 +61,8 @@ R32    72d9b97     GDS          +0.123 ns   0           +0.075 ns   2,915       
 R33    6dac1ef     GDS          +0.112 ns   0           +0.088 ns   4,255        0      6.118 mm2   r32_reset_stages
 E08    6dac1ef     GDS (ECO)    +0.104 ns   0           +0.088 ns   not read     0      6.118 mm2   r32_reset_stages
 R34    6c22c5e     GDS          +0.030 ns   0           +0.093 ns   6,907        0      6.118 mm2   r32_reset_stages
+R35    5c20822     GDS          +0.112 ns   0           +0.088 ns   4,255        0      6.118 mm2   r32_reset_stages
+E09    5c20822     GDS (ECO)    +0.104 ns   0           +0.088 ns   not read     0      6.118 mm2   r32_reset_stages
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -78,7 +80,10 @@ cell area of commit ``16f7274`` on, 3,503.36 x 1,757.12 um; from R17 on the
 floorplan sets the frozen outline. R18's TNS was not read. E04 to E06 are
 the ECO on R17, R29 and R30; the ECO stopped on R18 and R19 (record R17).
 R31 and E07 ran at commit ``f0b9000`` with STAGE_REGIONS=1, at 3 threads.
-E08 is the ECO on R33.
+E08 is the ECO on R33 and E09 that on R35. R35's overflow is that of its
+global route, which it shares with R33; before its commit the clock-slew
+stage was tried by hand on R33's final database, with the figures of R35.
+A clean clone's CI run rebuilt R35 to the same final netlist.
 
 The sign-off runs are listed below.
 
