@@ -11,9 +11,10 @@
 # drives them in place of the gate or leaf buffer.
 #
 # The limit is read at ss_100C_1v60 on the max extraction rules, where the
-# flow's figures are made: across R30's pins the typical corner in sign-off
-# read 0.58 of that (147.86 ps for 254.76 ps at the worst pin of S08), so a
-# limit of 245 ps is about 142 ps there.
+# flow's figures are made. The typical corner in sign-off reads 0.58 of that
+# on gate nets (147.86 ps for 254.76 ps at the worst pin of S08) and 0.62 on
+# the clkbuf_16 leaf nets (149.92 ps in S12 at a pin near 240 ps here), so
+# 230 ps keeps both under about 143 ps.
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/5_route.odb
@@ -23,7 +24,7 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-set pin_slew_limit 0.245
+set pin_slew_limit 0.230
 set slew_buffer    sky130_fd_sc_hd__clkbuf_8
 
 set block [ord::get_db_block]
