@@ -219,6 +219,20 @@ The decision point of slot n is the local cycle (n - 1, 2001, 0). flm_chipmux
 drives lane_go, which is ENABLE and LOCKED, and holds lane_on, the value of
 lane_go taken at the last decision point, for the slot that follows it.
 
+flm_chipmux spreads and saturates each pilot or data chip into a prepared
+register ahead of the chip register, and registers the MAC selection beside
+it. The MAC and pilot fields that these registers read are held in two flags,
+which take the field of the chip that the lane will read in the next cycle.
+The chip number steps only at the end of a chip, where each field is
+compared one chip lower. flm_mapper sums the chip after the current one in
+phases 1 to 16 and loads it into its data register at the end of phase 83.
+The sum reads its clear at phase 0, its summing phases, its symbol index and
+its Walsh sign from registers that take, in the same way, the decode of the
+time that the lane will read in the next cycle. All these registers reset
+to the decode of the reset time. No range compare on the lane's time thus
+lies ahead of the prepared chips or the sum, and every output keeps its
+cycle.
+
 flm_pkt_store feeds flm_mapper one descriptor per Walsh period of data chips.
 The mapper raises per_take for one cycle at local cycle (m - 16, 0) for each
 period whose first chip is slot chip m, that is 100 times a slot, whether the

@@ -54,9 +54,34 @@ module flm_chipmux (
     wire       decision_point = lt_aligned && (lt_chip == 11'd2001) && (lt_phase == 7'd0);
     wire       slot_end       = lt_aligned && (lt_chip == 11'd2047) && (lt_phase == 7'd83);
     wire       chip_end       = lt_aligned && (lt_phase == 7'd83);
-    wire       is_mac         = ((half_chip >= 10'd400) && (half_chip <= 10'd463)) ||
-                                ((half_chip >= 10'd560) && (half_chip <= 10'd623));
-    wire       is_pilot       = (half_chip >= 10'd464) && (half_chip <= 10'd559);
+
+    // ------------------------------------------------------------------------
+    // Chip fields, decoded a cycle ahead
+    // ------------------------------------------------------------------------
+
+    // is_mac and is_pilot hold the field of the chip that the lane reads in
+    // this cycle, so that no range compare lies ahead of the prepared chips.
+    // The chip number steps only at the end of a chip, where each range is
+    // compared one chip lower.
+    wire mac_now    = ((half_chip >= 10'd400) && (half_chip <= 10'd463)) ||
+                      ((half_chip >= 10'd560) && (half_chip <= 10'd623));
+    wire pilot_now  = (half_chip >= 10'd464) && (half_chip <= 10'd559);
+    wire mac_next   = ((half_chip >= 10'd399) && (half_chip <= 10'd462)) ||
+                      ((half_chip >= 10'd559) && (half_chip <= 10'd622));
+    wire pilot_next = (half_chip >= 10'd463) && (half_chip <= 10'd558);
+
+    reg is_mac;
+    reg is_pilot;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            is_mac   <= 1'b0;
+            is_pilot <= 1'b0;
+        end else begin
+            is_mac   <= chip_end ? mac_next : mac_now;
+            is_pilot <= chip_end ? pilot_next : pilot_now;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // PN generators and offset seek

@@ -43,9 +43,39 @@ module flm_mapper (
     // The chip after the current one is summed in phases 1 to 16 and handed
     // over at the end of phase 83.
     wire        transfer    = lt_aligned && (lt_phase == 7'd0) && next_data && (next_column == 4'd0);
-    wire        accumulate  = (lt_phase >= 7'd1) && (lt_phase <= 7'd16);
-    wire [3:0]  symbol      = lt_phase[3:0] - 4'd1;
     wire        chip_done   = lt_phase == 7'd83;
+
+    // ------------------------------------------------------------------------
+    // Phase decode, a cycle ahead
+    // ------------------------------------------------------------------------
+
+    // The Walsh sum takes its phase decode from registers, so that its path
+    // starts there and not at the lane's time. Each register takes the decode
+    // of the time that the lane will read in the next cycle, stepped as the
+    // time base steps it, which holds the time still until alignment.
+    wire        chip_end      = lt_aligned && chip_done;
+    wire [6:0]  phase_ahead   = !lt_aligned ? lt_phase : (chip_done ? 7'd0 : lt_phase + 7'd1);
+    wire [3:0]  symbol_ahead  = phase_ahead[3:0] - 4'd1;
+    wire [3:0]  column_ahead  = chip_end ? next_column + 4'd1 : next_column;
+
+    reg         clear;
+    reg         accumulate;
+    reg  [3:0]  symbol;
+    reg         negate;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear      <= 1'b1;
+            accumulate <= 1'b0;
+            symbol     <= 4'd15;
+            negate     <= 1'b1;
+        end else begin
+            clear      <= phase_ahead == 7'd0;
+            accumulate <= (phase_ahead >= 7'd1) && (phase_ahead <= 7'd16);
+            symbol     <= symbol_ahead;
+            negate     <= ^(symbol_ahead & column_ahead);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Descriptors
@@ -216,10 +246,9 @@ module flm_mapper (
     // Walsh sum
     // ------------------------------------------------------------------------
 
-    wire negate = ^(symbol & next_column);
-
-    wire signed [7:0] term_i = negate ? -{{4{level_i[3]}}, level_i} : {{4{level_i[3]}}, level_i};
-    wire signed [7:0] term_q = negate ? -{{4{level_q[3]}}, level_q} : {{4{level_q[3]}}, level_q};
+    // A negated term enters the add inverted, with its +1 as the carry in.
+    wire [7:0] term_i = {{4{level_i[3]}}, level_i} ^ {8{negate}};
+    wire [7:0] term_q = {{4{level_q[3]}}, level_q} ^ {8{negate}};
 
     reg signed [7:0] sum_i;
     reg signed [7:0] sum_q;
@@ -228,12 +257,12 @@ module flm_mapper (
         if (!rst_n) begin
             sum_i <= 8'sd0;
             sum_q <= 8'sd0;
-        end else if (lt_phase == 7'd0) begin
+        end else if (clear) begin
             sum_i <= 8'sd0;
             sum_q <= 8'sd0;
         end else if (accumulate) begin
-            sum_i <= sum_i + term_i;
-            sum_q <= sum_q + term_q;
+            sum_i <= sum_i + term_i + {7'd0, negate};
+            sum_q <= sum_q + term_q + {7'd0, negate};
         end
     end
 
