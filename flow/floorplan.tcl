@@ -170,6 +170,17 @@ for {set column 0} {$column < $per_row - 1} {incr column} {
     }
 }
 
+# A north-row channel between two macros that both face away from it holds no
+# port 0 pins and needs no store logic, so the whole channel is kept for the
+# crossings of the north strip's buses. On R36 the placer put 862 cells of
+# lane 3, whose macro lies in the south row, into the middle channel, and
+# global routing there fell 276 tracks short.
+for {set column 1} {$column < $per_row - 1} {incr column 2} {
+    set x1 [expr {[lindex $columns $column] + $macro_width}]
+    set x2 [lindex $columns [expr {$column + 1}]]
+    soft_blockage $x1 [expr {$north_bottom - $mouth_outside}] $x2 [expr {$north_top + $mouth_outside}]
+}
+
 # A soft blockage keeps lane logic out of the south strip above a band along
 # the core edge, which is left to the output and pass-through registers and
 # the port buffers. Without it the placer moved two lanes' MAC combiners
