@@ -53,53 +53,6 @@ if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
 }
 
 # ------------------------------------------------------------------------------
-# Lane columns
-# ------------------------------------------------------------------------------
-# Each column of macros carries two lanes' SRAMs, and those lanes' cells are
-# held to it by an inclusive region between the macro rows' outer edges,
-# reaching halfway into the channels beside it. Left free, the placer moved
-# lane 3 into the middle channel on R36 and split it across the spine on R37.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set column_lanes [dict create]
-set column_right [dict create]
-set rows_bottom  [$core yMax]
-set rows_top     [$core yMin]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} continue
-    set box [$inst getBBox]
-    dict lappend column_lanes [$box xMin] $lane
-    dict set column_right [$box xMin] [$box xMax]
-    set rows_bottom [expr {min($rows_bottom, [$box yMin])}]
-    set rows_top    [expr {max($rows_top, [$box yMax])}]
-}
-set lefts [lsort -integer [dict keys $column_lanes]]
-for {set index 0} {$index < [llength $lefts]} {incr index} {
-    set left  [lindex $lefts $index]
-    set right [dict get $column_right $left]
-    set x1 [expr {$index == 0 ? [$core xMin] : ([dict get $column_right [lindex $lefts [expr {$index - 1}]]] + $left) / 2}]
-    set x2 [expr {$index == [llength $lefts] - 1 ? [$core xMax] : ($right + [lindex $lefts [expr {$index + 1}]]) / 2}]
-    set region [odb::dbRegion_create $block lane_column_$index]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x1 $rows_bottom $x2 $rows_top
-    set group [odb::dbGroup_create $region lane_column_${index}_group]
-    set lanes [dict get $column_lanes $left]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        if {![regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} continue
-        if {$lane ni $lanes} continue
-        $group addInst $inst
-        incr count
-    }
-    if {!$count} { error "place: lane column $index has no cells" }
-    puts [format "place: lanes %s, %d cells, in a region from x = %.1f to %.1f um" \
-        [join $lanes ", "] $count [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
-}
-
-# ------------------------------------------------------------------------------
 # Core reset stages
 # ------------------------------------------------------------------------------
 # Each unit on the core reset has a reset stage (a register and its scan
