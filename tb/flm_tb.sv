@@ -185,6 +185,7 @@ module flm_tb;
   bit      apb_aborted = 0;
   longint  apb_start_cycle;
   longint  apb_end_cycle;
+  realtime apb_end_time;
   int      apb_wait_states;
 
   // ==========================================================================
@@ -549,6 +550,7 @@ module flm_tb;
           apb_result_data = prdata;
           apb_result_error = pslverr;
           apb_end_cycle = cycle;
+          apb_end_time = $realtime;
           psel <= 1'b0;
           penable <= 1'b0;
           apb_done = 1;

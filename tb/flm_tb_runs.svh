@@ -314,6 +314,158 @@
       note($sformatf("%0d of 8 writes around the core's return refused", refused));
   endtask
 
+  // Every unit on the core reset leaves it on the third clk edge after rst_n
+  // rises (Invermere-FLM Specification, section 2.2), and while the time base
+  // is unaligned nothing gives one lane's registers a timing of their own, so
+  // a gain read issued as rst_n rises ends at the same time for every lane
+  // when the release meets both clocks at the same phases. Each release lies
+  // half a clk period after a clk edge and at one of eight phases of pclk, and
+  // is repeated for every lane a whole number of common periods of the two
+  // clocks later, where both phases recur.
+  localparam int RELEASE_PHASES = 8;
+
+  function automatic longint greatest_common_divisor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  // One simulator truncates $realtime to an integer inside an expression, so
+  // it is copied into a real first.
+  function automatic longint now_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic reset_release_per_lane();
+    longint  clk_ps;
+    longint  pclk_ps;
+    longint  base_ps;
+    longint  pclk_edge_ps;
+    longint  beat_edges;
+    longint  lead_edges;
+    longint  fall_ps;
+    longint  gap_edges;
+    longint  release_edge[RELEASE_PHASES];
+    longint  release_at;
+    realtime release_time;
+    longint  start_ps;
+    realtime took[MAX_LANES][RELEASE_PHASES];
+    logic [31:0] data;
+    bit      error;
+    int      tries;
+    string   times;
+
+    // Periods as simulated, in ps
+    @(posedge pclk);
+    pclk_edge_ps = now_ps();
+    @(posedge pclk);
+    pclk_ps = now_ps() - pclk_edge_ps;
+    @(posedge clk);
+    base_ps = now_ps();
+    @(posedge clk);
+    clk_ps = now_ps() - base_ps;
+
+    // Plan, in clk edges counted from base_ps
+    beat_edges = pclk_ps / greatest_common_divisor(clk_ps, pclk_ps);
+    lead_edges = (200000 - clk_ps / 2 + clk_ps - 1) / clk_ps;
+    fall_ps    = lead_edges * clk_ps + clk_ps / 2 - 200000;
+    gap_edges  = (2000000 + clk_ps - 1) / clk_ps;
+
+    // Release p lies (2p + 1) / 16 of a pclk period after a rising pclk edge,
+    // or as near as the edges of one common period allow. The phases are
+    // found among whole clk periods: a release moved by less than one is
+    // taken by the same clk edge, and the core would see no change.
+    release_at = lead_edges + 1;
+    for (int p = 0; p < RELEASE_PHASES; p++) begin
+      longint wanted;
+      longint phase;
+      longint distance;
+      longint best;
+      wanted = pclk_ps * (2 * p + 1) / (2 * RELEASE_PHASES);
+      best = pclk_ps;
+      release_edge[p] = release_at;
+      for (longint n = release_at; n < release_at + beat_edges; n++) begin
+        phase = (base_ps + n * clk_ps + clk_ps / 2 - pclk_edge_ps) % pclk_ps;
+        distance = (phase > wanted) ? phase - wanted : wanted - phase;
+        if (pclk_ps - distance < distance)
+          distance = pclk_ps - distance;
+        if (distance < best) begin
+          best = distance;
+          release_edge[p] = n;
+        end
+        if (best <= pclk_ps / (4 * RELEASE_PHASES))
+          break;
+      end
+      release_at = release_edge[p] + gap_edges;
+    end
+
+    // Room in the watchdog for one common period per release
+    watchdog_ns += real'(lanes * RELEASE_PHASES * beat_edges * clk_ps) / 1000.0;
+    start_ps = now_ps();
+
+    for (int k = 0; k < lanes; k++)
+      for (int p = 0; p < RELEASE_PHASES; p++) begin
+
+        // Next recurrence of this phase with room for the pulse
+        release_at = release_edge[p];
+        while (base_ps + (release_at - lead_edges) * clk_ps <= now_ps() + clk_ps)
+          release_at += beat_edges;
+        while (now_ps() < base_ps + (release_at - lead_edges) * clk_ps - clk_ps / 2)
+          @(posedge clk);
+
+        // rst_n alone for its minimum length
+        #(real'(fall_ps) / 1000.0);
+        rst_n = 1'b0;
+        #(200.0);
+        rst_n = 1'b1;
+        release_time = $realtime;
+        if (now_ps() != base_ps + release_at * clk_ps + clk_ps / 2) begin
+          fail($sformatf("rst_n rose at %0d ps, planned for %0d ps", now_ps(),
+                         base_ps + release_at * clk_ps + clk_ps / 2));
+          return;
+        end
+
+        // First gain entry at once, again after each PSLVERR of the core's
+        // reset (Invermere-FLM Interface, section 8)
+        tries = 0;
+        do begin
+          apb_read(lane_address(k, GAIN_BASE), data, error);
+          tries++;
+        end while (error && tries < 20);
+        took[k][p] = apb_end_time - release_time;
+        if (error)
+          fail($sformatf("lane %0d gain read after rst_n at phase %0d still ended with PSLVERR after %0d tries",
+                         k, p, tries));
+        else if (data !== {16'h0, model.gain_read(k, 0)})
+          fail($sformatf("lane %0d gain 0 after rst_n at phase %0d read %h, expected %h", k, p, data,
+                         model.gain_read(k, 0)));
+      end
+
+    // The read is held while the lane goes once through its gain table after
+    // reset, about 65 cycles, and that hold is what shows a lane that left
+    // reset on another edge. A lane 0 read that ends sooner has compared
+    // nothing, and fails.
+    times = "";
+    for (int p = 0; p < RELEASE_PHASES; p++) begin
+      times = {times, $sformatf(" %0.3f", took[0][p])};
+      if (took[0][p] < 64.0 * real'(clk_ps) / 1000.0)
+        fail($sformatf("lane 0 gain read ended %0.3f ns after rst_n rose at phase %0d, within 64 clk periods",
+                       took[0][p], p));
+      for (int k = 1; k < lanes; k++)
+        if (took[k][p] > took[0][p] + 1.0 || took[k][p] < took[0][p] - 1.0)
+          fail($sformatf("lane %0d gain read ended %0.3f ns after rst_n rose at phase %0d, lane 0's %0.3f ns",
+                         k, took[k][p], p, took[0][p]));
+    end
+    note($sformatf("gain reads after rst_n, lane 0, ns:%s; %0d releases over %0.1f us", times,
+                   lanes * RELEASE_PHASES, real'(now_ps() - start_ps) / 1.0e6));
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     bit error;
@@ -428,6 +580,9 @@
       reset_during_write(1'b0, d % lanes, d, d);
     for (int d = 0; d < 26; d++)
       reset_during_write(1'b1, d % lanes, 32 + d, d);
+
+    // rst_n alone, released at the same phases for every lane
+    reset_release_per_lane();
 
     // Both resets together at the minimum length, then the block comes back
     reset_both(200.0);
