@@ -391,6 +391,13 @@ set of gains. A write to a lane that already has one pending waits, with
 pready low, until the first is committed. A read of an entry that has a
 pending write returns the pending value.
 
+After rst_n, and after every commit, the lane reads its whole table once
+to total each gain column for the MAC sums. This pass takes 66 cycles of
+clk. A read of the lane's table that arrives during the pass waits, with
+pready low, until the pass ends. Every lane starts its pass in the cycle in
+which the core leaves reset, so a read issued at once after rst_n completes
+after the same time for every lane.
+
 The table is not reset. Neither rst_n nor presetn changes an entry, and a
 write still pending when rst_n is asserted is lost. After power-up an entry
 holds an arbitrary value, which reads back and enters the MAC sums as it is
