@@ -39,9 +39,8 @@ E09    revision B, made by the ECO script on R35's database
 S12    whole sign-off of R35, and S13 that of E09 (run record R32)
 =====  ===============================================================
 
-The base revision is signed off (S12). Revision B is not yet: its whole
-sign-off S13 had not ended when this was written. Section 12 lists what
-remains open.
+Both revisions are signed off (S12 and S13) and form release 1.0. Section
+12 lists what remains open.
 
 2 Revisions
 ===========
@@ -63,7 +62,7 @@ Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.s
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
 Layout                   R35                         E09
 Changed instances        none                        1,107 (0.98%), at most 3%
-Sign-off                 S12, SIGNOFF PASS           S13 in progress
+Sign-off                 S12, SIGNOFF PASS           S13, SIGNOFF PASS
 =======================  ==========================  ===================================
 
 3 Views
@@ -197,8 +196,8 @@ Clock  Revision    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Run
 =====  ==========  ============  ============  ============  =====
 clk    base        3.649 ns      2.029 ns      1.355 ns      S12
 pclk   base        0.855 ns      0.476 ns      0.321 ns      S12
-clk    revision B  pending       pending       pending
-pclk   revision B  pending       pending       pending
+clk    revision B  3.649 ns      2.029 ns      1.354 ns      S13
+pclk   revision B  0.855 ns      0.476 ns      0.321 ns      S13
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
@@ -262,7 +261,7 @@ slack over both modes is as follows.
 Revision    Setup, ss_100C_1v60  Hold, ff_n40C_1v95   Run
 ==========  ===================  ===================  =====
 base        +0.365 ns            +0.083 ns            S12
-revision B  met                  met                  S13*
+revision B  +0.241 ns            +0.083 ns            S13 
 ==========  ===================  ===================  =====
 
 6.1 Values at the pins
@@ -428,7 +427,7 @@ no reset, and samp_out is unknown for two cycles after clk starts
 stages at one third and two thirds of the core width. In R35 both stand in
 the south strip between x = 1,427 and 3,080 um, so each samp_in bit runs
 1.4 to 3.1 mm from its pin to the first stage. The port budgets of section 6
-are met in both revisions all the same (S12, and the slack check of S13).
+are met in both revisions all the same (S12, S13).
 
 11 Scheduler and Software
 =========================
@@ -473,8 +472,6 @@ The items below are open. Each will change a figure of these notes.
 ==================================  =================================================
 Item                                State
 ==================================  =================================================
-Sign-off                            base signed off by S12; revision B's
-                                    S13 had not ended (run record R32)
 Clock-pin slew, typical corner      149.92 ps in S12 against 150 ps, with no
                                     margin (run record R32, section 6)
 Clock insertion delay               within its limit, 0.14 ns over the 4.0 ns

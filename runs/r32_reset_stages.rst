@@ -211,13 +211,13 @@ of about 230 ps would have buffered it; it is not changed here, since S12
 signed off this layout.
 
 The mutants check caught 28 of 30 over all modules. Besides the clock gate
-survivor of S08, a new one survives in the reset stage: lane 0's bypass
-condition inverted, so that in the functional mode lane 0 takes the
+survivor of S08, a new one survives in the reset stage: the bypass
+condition inverted in lane 3's stage (the report names the condition's net
+by lane 0's instance), so that in the functional mode lane 3 takes the
 synchronizer's output and leaves reset one cycle before the other units.
-In that cycle every input of the lane still holds its reset value, and the
-bench sees no difference. Whether any register of the lane can differ
-after that cycle has not been shown, so it is listed as a weakness; a bench
-assertion that every unit's reset rises in the same cycle would catch it.
+The bench saw no difference. Record F04 shows that a gain read issued at
+once after reset then ends one clk cycle early, and gives the bench check
+that now catches it.
 
 7 S13, the Whole Sign-off of E09
 ================================
@@ -226,23 +226,45 @@ S13 runs ``signoff run signoff/flm_revb.toml -D build=... --record`` on a
 copy of R35's and E09's files. A first try beside S12, at 4 jobs, was
 stopped for memory after 52 minutes, with 11 checks passed; a second, at 2
 jobs, was stopped by hand after 26 minutes, since its mutants check would
-have taken about two hours. The third, at 6 jobs, started when S12 was in
-its mutants check. When this record was written it had passed 28 checks and
-failed none; these are its last lines then.
+have taken about two hours. A third, at 6 jobs, had passed 28 checks and
+failed none when the working session that ran it ended during its mutants
+check. The fourth ran alone at 10 jobs, from commit ``28cdc90``, on the same
+copy, and ended with SIGNOFF PASS in 2 hours 18 minutes. These are its last
+lines.
 
 ::
 
-    PASS  frozen       6 of 6 items passed, 1756 s
-    PASS  lvs          10 of 10 items passed, 4919 s
-    PASS  power        4 of 4 items passed, 5730 s
-    PASS  clocks       16 of 16 items passed, 6878 s
-    PASS  ir           2 of 2 items passed, 6969 s
-    PASS  drc          3 of 3 items passed, 7181 s
-    PASS  routing      6 of 6 items passed, 7621 s
-    PASS  rtl          6 of 6 items passed, 8659 s
-    PASS  gatesim      18 of 18 items passed, 8742 s
+    PASS  slack        45 of 45 items passed, 1073 s
+    PASS  clocks       16 of 16 items passed, 2799 s
+    PASS  rtl          6 of 6 items passed, 3828 s
+    PASS  lvs          10 of 10 items passed, 3864 s
+    PASS  gatesim      18 of 18 items passed, 4104 s
+    PASS  power        4 of 4 items passed, 4722 s
+    PASS  routing      6 of 6 items passed, 4761 s
+    PASS  ir           2 of 2 items passed, 4871 s
+    PASS  mutants      2 of 2 items passed, 6535 s
+    PASS  drc          3 of 3 items passed, 8292 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS flm_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
-It had also passed lock, design, size, structure, equiv, antenna, crossings,
-bench, placement, grid, coverage, macros, parasitics, electrical, slack,
-corners, exceptions, constrained and sdc, and was still running its mutants
-check. Revision B is therefore not signed off in this record.
+Its figures are below.
+
+================================  ===========================================
+Figure                            S13 (E09, revision B)
+================================  ===========================================
+Setup, func, ss_100C_1v60         +0.241 ns, samp_in[57] into the first
+                                  pass-through stage at its 4.85 ns budget
+Setup, shift, ss_100C_1v60        +0.367 ns
+Hold, func, ff_n40C_1v95          +0.083 ns
+Port register skew                0.127 ns
+Clock-pin slew, tt_025C_1v80      149.92 ps
+Mean clk arrival, ss / tt / ff    3.649 / 2.029 / 1.354 ns
+Power, sustained workload, tt     184.4 mW
+IR drop                           0.93 mV (0.052%)
+Mutants, all and control          28 of 30, 19 of 20
+Coverage, lines and branches      99.4%, 97.8%
+================================  ===========================================
+
+The mutants check left the same three survivors as S12, the reset stage's
+among them. Record F04 gives the bench check that now catches that one.

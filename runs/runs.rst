@@ -63,6 +63,11 @@ E08    6dac1ef     GDS (ECO)    +0.104 ns   0           +0.088 ns   not read    
 R34    6c22c5e     GDS          +0.030 ns   0           +0.093 ns   6,907        0      6.118 mm2   r32_reset_stages
 R35    5c20822     GDS          +0.112 ns   0           +0.088 ns   4,255        0      6.118 mm2   r32_reset_stages
 E09    5c20822     GDS (ECO)    +0.104 ns   0           +0.088 ns   not read     0      6.118 mm2   r32_reset_stages
+R36    822d88d     global       +0.232 ns   0           +0.072 ns   11,182       n/a    6.118 mm2   r36_stagger_predecode
+                   route
+R37    8468b3f     GDS          +0.116 ns   0           +0.094 ns   17,635       0      6.118 mm2   r36_stagger_predecode
+R38    f29cc68     clock tree   -78.5 ns    -277,406    +0.005 ns   n/a          n/a    6.118 mm2   r36_stagger_predecode
+                   (stopped)                ns
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -83,7 +88,11 @@ R31 and E07 ran at commit ``f0b9000`` with STAGE_REGIONS=1, at 3 threads.
 E08 is the ECO on R33 and E09 that on R35. R35's overflow is that of its
 global route, which it shares with R33; before its commit the clock-slew
 stage was tried by hand on R33's final database, with the figures of R35.
-A clean clone's CI run rebuilt R35 to the same final netlist.
+A clean clone's CI run rebuilt R35 to the same final netlist. R36 and R37
+ran on branch ``stagger``, which is not part of release 1.0; R36's slack is
+that after the clock tree, since its global route stopped. R38 ran at 4
+threads and was stopped after the clock tree; its figures are those at
+placement.
 
 The sign-off runs are listed below.
 
@@ -146,11 +155,17 @@ S11    R33         all,      stopped after 50 min, when R33's clock pins     r32
 S12    R35         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r32_reset_stages
                              gatesim and mutants among them; figures
                              recorded
-S13    E09         all,      two tries stopped (memory beside S12; 2 jobs,   r32_reset_stages
-                   revision  too slow); the run at 6 jobs had passed 28
-                   B         checks, frozen, DRC, LVS, slack, clocks and
-                             gatesim among them, and was in its mutants
-                             check when the run table was written
+S13    E09         all,      PASS: 30 checks PASS, frozen, DRC, LVS, slack,  r32_reset_stages
+                   revision  clocks, gatesim and mutants among them;
+                   B         figures recorded; three earlier tries stopped
+                             (memory, speed, end of a working session)
+F04    R35         bench,    not ended when the run table was written        f04_reset_release
+       RTL,        gatesim,
+       e741d71     coverage 
+       bench       mutants
+F05    E09         as F04,   not ended when the run table was written        f04_reset_release
+                   revision
+                   B
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
                    layout,   drc stopped after an hour
