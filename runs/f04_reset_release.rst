@@ -92,4 +92,25 @@ configuration are those of commit ``8835d7a``, with the netlists and
 layouts that S12 and S13 signed off: F04 with signoff/flm.toml on R35, F05
 with signoff/flm_revb.toml on E09.
 
-Both had not ended when this was written.
+Their results are below. The mutants check of the same RTL and bench also
+ran in a clean clone's CI run (``make ci`` on commit ``8835d7a`` with an
+empty HOME, 87 minutes, exit 0), at the jobs that CI sets.
+
+==========  =========================  =========================  =========================
+Check       F04 (R35)                  F05 (E09)                  CI run
+==========  =========================  =========================  =========================
+bench       PASS, runs 972 s           PASS, runs 900 s           PASS
+coverage    PASS, 99.4% and 97.8%      PASS, 99.4% and 97.8%      PASS, 99.4% and 97.8%
+gatesim     PASS, 18 of 18 items       PASS, 18 of 18 items       not run
+mutants     PASS, 29 of 30 and 19 of   PASS, 29 of 30 and 19 of   PASS, 29 of 30 and 19 of
+            20, the reset stage's      20, the reset stage's      20, the reset stage's
+            caught by test=resets      caught by test=resets      caught by test=resets
+==========  =========================  =========================  =========================
+
+Both ended with SIGNOFF PARTIAL and the four checks passed, F04 after 2
+hours 32 minutes and F05 after 2 hours 33 minutes, side by side with the CI
+run. The resets run took 95 s in F04, under load. The two mutants left alive
+in all three runs are those argued in the README, the clock of one gain
+entry's gate inverted and bit 3 of the PN index where a seek is abandoned.
+F04 and F05 have no --record, so runs/signoff.csv keeps the figures of S12
+and S13.

@@ -159,11 +159,11 @@ S13    E09         all,      PASS: 30 checks PASS, frozen, DRC, LVS, slack,  r32
                    revision  clocks, gatesim and mutants among them;
                    B         figures recorded; three earlier tries stopped
                              (memory, speed, end of a working session)
-F04    R35         bench,    not ended when the run table was written        f04_reset_release
-       RTL,        gatesim,
-       e741d71     coverage 
+F04    R35         bench,    PARTIAL, all four PASS: mutants 29 of 30 and    f04_reset_release
+       RTL,        gatesim,  19 of 20, the reset stage's caught; gatesim
+       e741d71     coverage  18 of 18 items
        bench       mutants
-F05    E09         as F04,   not ended when the run table was written        f04_reset_release
+F05    E09         as F04,   PARTIAL, all four PASS, as F04                  f04_reset_release
                    revision
                    B
 SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01_revb_eco
