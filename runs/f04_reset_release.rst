@@ -27,10 +27,9 @@ The mutants check reports it as follows (S12, S13).
 The change lies in lane 3's stage. The report names the condition by lane
 0's instance, since scan_mode is one net for every stage, and the README and
 run record R32 had first read it as lane 0's. In the functional mode lane 3
-then takes the synchronizer's
-output and leaves reset one clk edge before every other unit, which all
-leave it on the third edge after rst_n rises (Invermere-FLM Specification,
-section 2.2).
+then takes the synchronizer's output and leaves reset one clk edge before
+every other unit, which all leave it on the third edge after rst_n rises
+(Invermere-FLM Specification, section 2.2).
 
 Both designs were simulated side by side from the same start, and every
 signal of lane 3 compared at the early edge. The SRAM's write port stays
