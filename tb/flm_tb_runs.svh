@@ -448,7 +448,7 @@
       end
 
     // The read is held while the lane goes once through its gain table after
-    // reset, about 65 cycles, and that hold is what shows a lane that left
+    // reset, 66 cycles, and that hold is what shows a lane that left
     // reset on another edge. A lane 0 read that ends sooner has compared
     // nothing, and fails.
     times = "";
