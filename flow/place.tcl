@@ -53,171 +53,6 @@ if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
 }
 
 # ------------------------------------------------------------------------------
-# Lane columns
-# ------------------------------------------------------------------------------
-# Each column of macros carries two lanes' SRAMs. During global placement the
-# cells of those two lanes are held to an inclusive region between the macro
-# rows' outer edges, reaching halfway into the channels beside it, so that the
-# strips keep the buses and the top-level logic. Left free, the placer moved
-# lane 3 into the middle channel and the north strip on R36, and split it
-# across the spine on R37 (run record R36).
-#
-# A lane is found by its nets, not its names: synthesis names only about half
-# of a lane's cells in the lane's hierarchy (R38). The named cells and the
-# SRAMs seed each label (a lane, or the top level for the units outside the
-# lanes), and every other cell then takes, round by round, the label that most
-# of its neighbours on nets of at most 40 pins carry. A cell still without a
-# label after that, such as a tie cell, counts all its nets, and one that
-# reaches no labelled cell at all (a tie cell for an output port) counts as
-# top level. The placer keeps every cell outside a group out of the regions,
-# so each group must hold all of its lanes' cells; the top level's 3,200 or so
-# cells fit in the strips.
-proc lane_label_cells {} {
-    set block [ord::get_db_block]
-    set label [dict create]
-    set open {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[[$inst getMaster] isBlock]} {
-            # a lane's SRAM votes for its lane but joins no group
-            if {[regexp {^g_lane\\?\[([0-9]+)\\?\]} $name -> lane]} { dict set label $inst $lane }
-            continue
-        }
-        if {[$inst isFixed]} { continue }
-        if {[regexp {^g_lane(?:_reset)?\\?\[([0-9]+)\\?\]} $name -> lane]} {
-            dict set label $inst $lane
-        } elseif {[string match u_* $name]} {
-            dict set label $inst top
-        } else {
-            lappend open $inst
-        }
-    }
-    foreach limit {40 0} {
-        while {[llength $open]} {
-            set found [dict create]
-            set rest {}
-            foreach inst $open {
-                set votes [dict create]
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
-                    set iterms [$net getITerms]
-                    if {$limit && [llength $iterms] > $limit} { continue }
-                    foreach other $iterms {
-                        set cell [$other getInst]
-                        if {$cell ne $inst && [dict exists $label $cell]} {
-                            dict incr votes [dict get $label $cell]
-                        }
-                    }
-                }
-                if {![dict size $votes]} {
-                    lappend rest $inst
-                    continue
-                }
-                set best ""
-                set most 0
-                foreach key [lsort [dict keys $votes]] {
-                    if {[dict get $votes $key] > $most} {
-                        set most [dict get $votes $key]
-                        set best $key
-                    }
-                }
-                dict set found $inst $best
-            }
-            if {![dict size $found]} { break }
-            set label [dict merge $label $found]
-            set open $rest
-        }
-    }
-    # What is left joins no lane: tie cells and buffers between ports, for one.
-    foreach inst $open { dict set label $inst top }
-    puts "place: [llength $open] cells reach no labelled cell and count as top level"
-    return $label
-}
-
-proc lane_columns_create {} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set core  [$block getCoreArea]
-    set column_lanes [dict create]
-    set column_right [dict create]
-    set rows_bottom  [$core yMax]
-    set rows_top     [$core yMin]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} { continue }
-        if {![regexp {^g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} { continue }
-        set box [$inst getBBox]
-        dict lappend column_lanes [$box xMin] $lane
-        dict set column_right [$box xMin] [$box xMax]
-        set rows_bottom [expr {min($rows_bottom, [$box yMin])}]
-        set rows_top    [expr {max($rows_top, [$box yMax])}]
-    }
-    set label [lane_label_cells]
-    set lefts [lsort -integer [dict keys $column_lanes]]
-    set groups {}
-    for {set index 0} {$index < [llength $lefts]} {incr index} {
-        set left  [lindex $lefts $index]
-        set right [dict get $column_right $left]
-        set x1 [expr {$index == 0 ? [$core xMin] : ([dict get $column_right [lindex $lefts [expr {$index - 1}]]] + $left) / 2}]
-        set x2 [expr {$index == [llength $lefts] - 1 ? [$core xMax] : ($right + [lindex $lefts [expr {$index + 1}]]) / 2}]
-        set region [odb::dbRegion_create $block lane_column_$index]
-        $region setRegionType INCLUSIVE
-        odb::dbBox_create $region $x1 $rows_bottom $x2 $rows_top
-        set group [odb::dbGroup_create $region lane_column_${index}_group]
-        set lanes [dict get $column_lanes $left]
-        set count 0
-        set area 0.0
-        dict for {inst lane} $label {
-            if {$lane ni $lanes || [[$inst getMaster] isBlock]} { continue }
-            $group addInst $inst
-            incr count
-            set master [$inst getMaster]
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        }
-        if {!$count} { error "place: lane column $index has no cells" }
-        lappend groups $group
-        puts [format "place: lanes %s, %d cells of %.0f um2, in a region from x = %.1f to %.1f um" \
-            [join $lanes ", "] $count $area [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
-    }
-    set top 0
-    dict for {inst lane} $label { if {$lane eq "top"} { incr top } }
-    puts "place: $top top-level cells outside the regions"
-    return $groups
-}
-
-# Adds every movable cell without a group that lies in a region, such as a port
-# buffer, to that region's group, so that incremental placement leaves it there.
-proc lane_columns_join {groups} {
-    set block [ord::get_db_block]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
-        lassign [$inst getLocation] x y
-        foreach group $groups {
-            set box [lindex [[$group getRegion] getBoundaries] 0]
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    puts "place: $count new cells joined the lane columns"
-}
-
-# The regions steer global placement only. Repair, the clock tree and the
-# legalizer then work without them, since their new cells join no group.
-proc lane_columns_remove {groups} {
-    foreach group $groups {
-        set region [$group getRegion]
-        foreach inst [$group getInsts] { $group removeInst $inst }
-        odb::dbGroup_destroy $group
-        odb::dbRegion_destroy $region
-    }
-    puts "place: lane column regions removed"
-}
-
-# ------------------------------------------------------------------------------
 # Core reset stages
 # ------------------------------------------------------------------------------
 # Each unit on the core reset has a reset stage (a register and its scan
@@ -305,7 +140,6 @@ proc place_reset_stages {status} {
 # ------------------------------------------------------------------------------
 # Placement and scan chains
 # ------------------------------------------------------------------------------
-set lane_groups [lane_columns_create]
 global_placement -density $place_density
 place_reset_stages LOCKED
 
@@ -320,10 +154,8 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[[ord::get_db_block] findBTerm scan_mode] getNet] \
     -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
-lane_columns_join $lane_groups
 global_placement -density $place_density -incremental -timing_driven
 place_reset_stages PLACED
-lane_columns_remove $lane_groups
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
