@@ -53,6 +53,145 @@ if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
 }
 
 # ------------------------------------------------------------------------------
+# North strip
+# ------------------------------------------------------------------------------
+# The north strip holds only the north units of the specification's floorplan
+# section (the ingress, the RPC port, APB and the reset synchronizers) and the
+# buses that leave them for the channels. During global placement these units
+# form the group of an inclusive region over the strip, which keeps every
+# other cell out of it. Left free, the placer put up to 94% of a lane's MAC
+# combiner into the strip (R42), and the strip's tracks ran short over the
+# western columns on every layout of the stagger change (run record R36).
+#
+# Synthesis names only about half of a unit's cells in its hierarchy, so a
+# cell is given to a unit by its nets. The named cells and the lanes' SRAMs
+# seed the labels (a lane, a north unit, or another top-level unit), and every
+# other cell then takes, round by round, the label that most of its
+# neighbours on nets of at most 40 pins carry. A cell still without a label
+# after that counts all its nets, and one that reaches no labelled cell at
+# all (a tie cell for an output port) stays out of the group.
+set north_units {u_ingress u_rpc_port u_apb u_pclk_reset_sync u_clk_reset_sync
+    u_ingress_reset u_rpc_reset u_apb_core_reset}
+
+proc unit_labels {} {
+    global north_units
+    set block [ord::get_db_block]
+    set label [dict create]
+    set open {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} {
+            if {[regexp {^g_lane\\?\[([0-9]+)\\?\]} $name -> lane]} { dict set label $inst $lane }
+            continue
+        }
+        if {[$inst isFixed]} { continue }
+        set unit [lindex [split $name .] 0]
+        if {[regexp {^g_lane(?:_reset)?\\?\[([0-9]+)\\?\]} $name -> lane]} {
+            dict set label $inst $lane
+        } elseif {$unit in $north_units} {
+            dict set label $inst north
+        } elseif {[string match u_* $name]} {
+            dict set label $inst other
+        } else {
+            lappend open $inst
+        }
+    }
+    foreach limit {40 0} {
+        while {[llength $open]} {
+            set found [dict create]
+            set rest {}
+            foreach inst $open {
+                set votes [dict create]
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+                    set iterms [$net getITerms]
+                    if {$limit && [llength $iterms] > $limit} { continue }
+                    foreach other $iterms {
+                        set cell [$other getInst]
+                        if {$cell ne $inst && [dict exists $label $cell]} {
+                            dict incr votes [dict get $label $cell]
+                        }
+                    }
+                }
+                if {![dict size $votes]} {
+                    lappend rest $inst
+                    continue
+                }
+                set best ""
+                set most 0
+                foreach key [lsort [dict keys $votes]] {
+                    if {[dict get $votes $key] > $most} {
+                        set most [dict get $votes $key]
+                        set best $key
+                    }
+                }
+                dict set found $inst $best
+            }
+            if {![dict size $found]} { break }
+            set label [dict merge $label $found]
+            set open $rest
+        }
+    }
+    puts "place: [llength $open] cells reach no labelled cell and join no group"
+    return $label
+}
+
+proc north_strip_create {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set rows_top [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { set rows_top [expr {max($rows_top, [[$inst getBBox] yMax])}] }
+    }
+    set region [odb::dbRegion_create $block north_strip]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] $rows_top [$core xMax] [$core yMax]
+    set group [odb::dbGroup_create $region north_strip_group]
+    set count 0
+    set area 0.0
+    dict for {inst unit} [unit_labels] {
+        if {$unit ne "north" || [[$inst getMaster] isBlock]} { continue }
+        $group addInst $inst
+        incr count
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    if {!$count} { error "place: no cell of a north unit found" }
+    puts [format "place: %d cells of %.0f um2 in the north strip region, above y = %.1f um" \
+        $count $area [expr {$rows_top / double($dbu)}]]
+    return $group
+}
+
+# Adds every movable cell without a group that lies in the strip, such as a
+# port buffer, to the strip's group, so that incremental placement keeps it.
+proc north_strip_join {group} {
+    set block [ord::get_db_block]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "place: $count new cells joined the north strip group"
+}
+
+# The region steers global placement only. Repair, the clock tree and the
+# legalizer then work without it, since their new cells join no group.
+proc north_strip_remove {group} {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+    puts "place: north strip region removed"
+}
+
+# ------------------------------------------------------------------------------
 # Core reset stages
 # ------------------------------------------------------------------------------
 # Each unit on the core reset has a reset stage (a register and its scan
@@ -140,6 +279,7 @@ proc place_reset_stages {status} {
 # ------------------------------------------------------------------------------
 # Placement and scan chains
 # ------------------------------------------------------------------------------
+set north_group [north_strip_create]
 global_placement -density $place_density
 place_reset_stages LOCKED
 
@@ -154,8 +294,10 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[[ord::get_db_block] findBTerm scan_mode] getNet] \
     -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
+north_strip_join $north_group
 global_placement -density $place_density -incremental -timing_driven
 place_reset_stages PLACED
+north_strip_remove $north_group
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
