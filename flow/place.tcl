@@ -53,15 +53,18 @@ if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
 }
 
 # ------------------------------------------------------------------------------
-# North strip
+# Strips
 # ------------------------------------------------------------------------------
-# The north strip holds only the north units of the specification's floorplan
-# section (the ingress, the RPC port, APB and the reset synchronizers) and the
-# buses that leave them for the channels. During global placement these units
-# form the group of an inclusive region over the strip, which keeps every
-# other cell out of it. Left free, the placer put up to 94% of a lane's MAC
-# combiner into the strip (R42), and the strip's tracks ran short over the
-# western columns on every layout of the stagger change (run record R36).
+# Each strip holds only the units that the specification's floorplan section
+# lists for it, and the buses that leave them for the channels: in the north
+# the ingress, the RPC port, APB and the reset synchronizers, in the south the
+# output stage and the pass-through stages. During global placement each
+# strip's units form the group of an inclusive region over the strip, which
+# keeps every other cell out of it. Left free, the placer put up to 94% of a
+# lane's MAC combiner into the north strip (R42), whose tracks then ran short
+# over the western columns on every layout of the stagger change; held out of
+# the north strip alone, two lanes put 13% of their cells into the south
+# strip's free band, and the east end gap ran short (R46, run record R36).
 #
 # Synthesis names only about half of a unit's cells in its hierarchy, so a
 # cell is given to a unit by its nets. The named cells and the lanes' SRAMs
@@ -70,11 +73,13 @@ if {[info exists ::env(STAGE_REGIONS)] && $::env(STAGE_REGIONS)} {
 # neighbours on nets of at most 40 pins carry. A cell still without a label
 # after that counts all its nets, and one that reaches no labelled cell at
 # all (a tie cell for an output port) stays out of the group.
-set north_units {u_ingress u_rpc_port u_apb u_pclk_reset_sync u_clk_reset_sync
-    u_ingress_reset u_rpc_reset u_apb_core_reset}
+set strip_units [dict create \
+    north {u_ingress u_rpc_port u_apb u_pclk_reset_sync u_clk_reset_sync u_ingress_reset
+           u_rpc_reset u_apb_core_reset} \
+    south {u_outstage u_samp_stage_0 u_samp_stage_1 u_outstage_reset}]
 
 proc unit_labels {} {
-    global north_units
+    global strip_units
     set block [ord::get_db_block]
     set label [dict create]
     set open {}
@@ -88,8 +93,10 @@ proc unit_labels {} {
         set unit [lindex [split $name .] 0]
         if {[regexp {^g_lane(?:_reset)?\\?\[([0-9]+)\\?\]} $name -> lane]} {
             dict set label $inst $lane
-        } elseif {$unit in $north_units} {
+        } elseif {$unit in [dict get $strip_units north]} {
             dict set label $inst north
+        } elseif {$unit in [dict get $strip_units south]} {
+            dict set label $inst south
         } elseif {[string match u_* $name]} {
             dict set label $inst other
         } else {
@@ -137,58 +144,73 @@ proc unit_labels {} {
     return $label
 }
 
-proc north_strip_create {} {
+proc strip_regions_create {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set core  [$block getCoreArea]
-    set rows_top [$core yMin]
+    set rows_top    [$core yMin]
+    set rows_bottom [$core yMax]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} { set rows_top [expr {max($rows_top, [[$inst getBBox] yMax])}] }
+        if {![[$inst getMaster] isBlock]} { continue }
+        set rows_top    [expr {max($rows_top, [[$inst getBBox] yMax])}]
+        set rows_bottom [expr {min($rows_bottom, [[$inst getBBox] yMin])}]
     }
-    set region [odb::dbRegion_create $block north_strip]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$core xMin] $rows_top [$core xMax] [$core yMax]
-    set group [odb::dbGroup_create $region north_strip_group]
-    set count 0
-    set area 0.0
-    dict for {inst unit} [unit_labels] {
-        if {$unit ne "north" || [[$inst getMaster] isBlock]} { continue }
-        $group addInst $inst
-        incr count
-        set master [$inst getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set bounds [dict create north [list $rows_top [$core yMax]] south [list [$core yMin] $rows_bottom]]
+    set labels [unit_labels]
+    set groups {}
+    foreach strip {north south} {
+        lassign [dict get $bounds $strip] y1 y2
+        set region [odb::dbRegion_create $block ${strip}_strip]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [$core xMin] $y1 [$core xMax] $y2
+        set group [odb::dbGroup_create $region ${strip}_strip_group]
+        set count 0
+        set area 0.0
+        dict for {inst unit} $labels {
+            if {$unit ne $strip || [[$inst getMaster] isBlock]} { continue }
+            $group addInst $inst
+            incr count
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+        if {!$count} { error "place: no cell of a $strip strip unit found" }
+        puts [format "place: %d cells of %.0f um2 in the %s strip region, y = %.1f to %.1f um" \
+            $count $area $strip [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}]]
+        lappend groups $group
     }
-    if {!$count} { error "place: no cell of a north unit found" }
-    puts [format "place: %d cells of %.0f um2 in the north strip region, above y = %.1f um" \
-        $count $area [expr {$rows_top / double($dbu)}]]
-    return $group
+    return $groups
 }
 
-# Adds every movable cell without a group that lies in the strip, such as a
-# port buffer, to the strip's group, so that incremental placement keeps it.
-proc north_strip_join {group} {
+# Adds every movable cell without a group that lies in a strip, such as a port
+# buffer, to the strip's group, so that incremental placement keeps it there.
+proc strip_regions_join {groups} {
     set block [ord::get_db_block]
-    set box [lindex [[$group getRegion] getBoundaries] 0]
     set count 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
         lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $group addInst $inst
-            incr count
+        foreach group $groups {
+            set box [lindex [[$group getRegion] getBoundaries] 0]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+                incr count
+                break
+            }
         }
     }
-    puts "place: $count new cells joined the north strip group"
+    puts "place: $count new cells joined the strip groups"
 }
 
-# The region steers global placement only. Repair, the clock tree and the
-# legalizer then work without it, since their new cells join no group.
-proc north_strip_remove {group} {
-    set region [$group getRegion]
-    foreach inst [$group getInsts] { $group removeInst $inst }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
-    puts "place: north strip region removed"
+# The regions steer global placement only. Repair, the clock tree and the
+# legalizer then work without them, since their new cells join no group.
+proc strip_regions_remove {groups} {
+    foreach group $groups {
+        set region [$group getRegion]
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    puts "place: strip regions removed"
 }
 
 # ------------------------------------------------------------------------------
@@ -279,7 +301,7 @@ proc place_reset_stages {status} {
 # ------------------------------------------------------------------------------
 # Placement and scan chains
 # ------------------------------------------------------------------------------
-set north_group [north_strip_create]
+set strip_groups [strip_regions_create]
 global_placement -density $place_density
 place_reset_stages LOCKED
 
@@ -294,10 +316,10 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [[[ord::get_db_block] findBTerm scan_mode] getNet] \
     -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
-north_strip_join $north_group
+strip_regions_join $strip_groups
 global_placement -density $place_density -incremental -timing_driven
 place_reset_stages PLACED
-north_strip_remove $north_group
+strip_regions_remove $strip_groups
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
