@@ -181,6 +181,18 @@ for {set column 1} {$column < $per_row - 1} {incr column 2} {
     soft_blockage $x1 [expr {$north_bottom - $mouth_outside}] $x2 [expr {$north_top + $mouth_outside}]
 }
 
+# The end gaps between the first and last macros and the core edges hold no
+# logic: the macros' edges there carry only port 1's tied pins. Soft blockages
+# keep them for the vertical routes at the die ends. On R47 the placer put a
+# clock gate of lane 7's mapper and its eight registers into the east gap of
+# the south row, and their routes through the crowded gap cost 0.5 ns.
+set west_gap_high [lindex $columns 0]
+set east_gap_low  [expr {[lindex $columns end] + $macro_width}]
+foreach {bottom top} [list $north_bottom $north_top $south_bottom $south_top] {
+    soft_blockage $core_llx $bottom $west_gap_high $top
+    soft_blockage $east_gap_low $bottom $core_urx $top
+}
+
 # A soft blockage keeps lane logic out of the south strip above a band along
 # the core edge, which is left to the output and pass-through registers and
 # the port buffers. Without it the placer moved two lanes' MAC combiners
