@@ -10,11 +10,14 @@
 # and gives each a clock buffer at the middle of its registers, which then
 # drives them in place of the gate or leaf buffer.
 #
-# The limit is read at ss_100C_1v60 on the max extraction rules, where the
+# The limits are read at ss_100C_1v60 on the max extraction rules, where the
 # flow's figures are made. The typical corner in sign-off reads 0.58 of that
 # on gate nets (147.86 ps for 254.76 ps at the worst pin of S08) and 0.62 on
 # the clkbuf_16 leaf nets (149.92 ps in S12 at a pin near 240 ps here), so
-# 230 ps keeps both under about 143 ps.
+# 245 ps on a net that a clock gate drives and 230 ps on any other keep both
+# under about 143 ps. Each buffer adds about 0.3 ns to its registers' clock,
+# and with one limit of 230 ps for all, R48 took 11 such buffers behind gates
+# and its latest register came out 15 ps over the 4.5 ns insertion limit.
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/5_route.odb
@@ -24,7 +27,8 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-set pin_slew_limit 0.230
+set gate_slew_limit 0.245
+set pin_slew_limit  0.230
 set slew_buffer    sky130_fd_sc_hd__clkbuf_8
 
 set block [ord::get_db_block]
@@ -37,29 +41,37 @@ extract_parasitics -ext_model_file $::env(RCX_MAX)
 write_spef $build_dir/5_1_clock_slew.ss.spef
 read_spef -corner ss $build_dir/5_1_clock_slew.ss.spef
 
-# Clock nets, each with its register clock pins over the limit. The SRAMs'
-# clock pins are left out, as sign-off leaves them out of this limit.
-proc slow_clock_nets {limit} {
+# Clock nets, each with its register clock pins over the limit of its
+# driver. The SRAMs' clock pins are left out, as sign-off leaves them out of
+# this limit.
+proc slow_clock_nets {gate_limit limit} {
     set nets [dict create]
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $limit} continue
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set by_gate 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match *__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+                set by_gate 1
+            }
+        }
+        if {$by_gate && $slew <= $gate_limit} continue
         dict lappend nets [$net getId] [list [get_full_name $pin] $slew]
     }
     return $nets
 }
 
-set slow_nets [slow_clock_nets $pin_slew_limit]
+set slow_nets [slow_clock_nets $gate_slew_limit $pin_slew_limit]
 set worst 0.0
 dict for {net pins} $slow_nets {
     foreach pin $pins {
         set worst [expr {max($worst, [lindex $pin 1])}]
     }
 }
-puts [format "clock slew: %d nets with register clock pins over %.3f ns at ss_100C_1v60, worst %.3f ns" \
-    [dict size $slow_nets] $pin_slew_limit $worst]
+puts [format "clock slew: %d nets with register clock pins over %.3f ns (%.3f ns behind a gate) at ss_100C_1v60, worst %.3f ns" \
+    [dict size $slow_nets] $pin_slew_limit $gate_slew_limit $worst]
 
 # ------------------------------------------------------------------------------
 # Buffers
@@ -156,7 +168,7 @@ extract_parasitics -ext_model_file $::env(RCX_MIN)
 write_spef $build_dir/5_1_clock_slew.ff.spef
 read_spef -corner ff $build_dir/5_1_clock_slew.ff.spef
 
-set left [slow_clock_nets $pin_slew_limit]
+set left [slow_clock_nets $gate_slew_limit $pin_slew_limit]
 if {[dict size $left]} {
     error "clock slew: [dict size $left] nets still over $pin_slew_limit ns:\
         [lmap id [dict keys $left] {[odb::dbNet_getNet $block $id] getName}]"

@@ -141,18 +141,104 @@ area left outside the regions, the north and south strips. The placed worst
 slack was -78.5 ns and the run was stopped after the clock tree step.
 Commit ``9d8bc65`` reverts it.
 
-6 Result and Next Step
+6 R39 to R41: Lanes Held to Their Columns
+=========================================
+
+R39 (commit ``bb68ffd``) gave each column's two lanes an inclusive region
+between the macro rows' outer edges, as R38 did, but found the lanes' cells
+by their nets. The named cells and the SRAMs seed a label (a lane, or the
+top level), and every other cell takes the label that most of its
+neighbours on nets of up to 40 pins carry. The labels came out even, 21,052
+to 21,207 cells and 296,088 to 297,072 um2 for each column, with 3,159 cells
+at the top level, and the placer kept each lane to its column. The regions
+were removed before repair. Two trials on branches of their own, at 7
+threads, changed only the regions: R40 (``3facd36``) used them for the first
+global placement pass alone, and R41 (``8e5b6bd``) let them reach into the
+north strip but for a band of 50 um along the core edge.
+
+=====================  ==========  ==========  ==========  ==========
+Figure                 R36         R39         R40         R41
+=====================  ==========  ==========  ==========  ==========
+Placed HPWL            n/a         8.64 mm     n/a         n/a
+WNS after the tree     +0.232 ns   +0.319 ns   +0.161 ns   +0.142 ns
+Global route demand    n/a         46.18%      46.69%      48.17%
+Global route overflow  11,182      89,049      47,609      23,800
+Global route           stopped     stopped     stopped     stopped
+=====================  ==========  ==========  ==========  ==========
+
+Held to its column, a lane's logic needs 14 to 19% more tracks than R35
+(40.35%), and each shape stopped global routing (GRT-0116). R39 overflowed
+over the whole spine (7,058 nets across its edge against 5,258 tracks), and
+R41 in the channels where the SRAMs' port 0 pins face each other, between
+columns 2 and 3. Commit ``71502b8`` reverts the regions.
+
+7 R42 to R45: Placement Settings
+================================
+
+R42 (``182f5dc``, 8 threads) made both global placement passes routability
+driven, and R43 (``2098fc9``, 7 threads) did so without the soft blockage of
+R37. The placer's congestion estimate changed its target density in the
+second pass, but R42 reproduced R37 exactly (overflow 17,635, setup
++0.116 ns, hold +0.094 ns, clock insertion 4.614 ns), and R43 stopped where
+R36 did (overflow 11,831, the same GRT-1285 box). On R42, 94% of lane 3's
+MAC combiner lay in the north strip, and the latest clock pin of the
+project's check is behind one of the three buffers that the clock-slew stage
+added there: lane 3's gain entry 34, whose gate drives eight registers over
+about 60 by 50 um of the crowded strip (0.253 ns at ss_100C_1v60), took a
+clkbuf_8 that adds 0.282 ns.
+
+R44 (``8d9001e``, 8 threads) lowered the placement density from 0.60 to
+0.50, and R45 (``e58832f``, 7 threads) did so without the soft blockage.
+Spread wider, the lanes needed more tracks (46.17% and 43.99%), and both
+stopped global routing, with the shortfall now at the north strip's west end
+(overflow 13,738 and 17,848).
+
+8 R46 and R47: the Strips Hold Only Their Units
+===============================================
+
+The specification's floorplan section lists the units of each strip: the
+ingress, the RPC port, APB and the reset synchronizers in the north, the
+output stage and the pass-through stages in the south. Every layout of the
+stagger change had let lane logic into the north strip, up to 53% of lane 3
+on R42, and the north strip's congestion followed it. R46 (``cc86d01``)
+gave the north units the group of an inclusive region over the north strip
+during global placement, with the cells given to units by their nets as in
+R39, so that no other cell enters the strip; the lanes stay free across the
+columns. 1,571 cells of 26,158 um2 form the group. The north strip then
+routed with no shortfall, and global routing stopped only at the east end
+gap of the south row (1,382 nets across against 1,166 tracks), below which
+lanes 2 and 5 had put 13% of their cells into the south strip's free band.
+R47 (``0f8d41f``) holds the south units (548 cells, 15,107 um2) to a
+region over the south strip in the same way.
+
+=========================  ==========  ==========  ==========
+Figure                     R35         R46         R47
+=========================  ==========  ==========  ==========
+Placed stagger paths       -1.015 ns   n/a         +0.638 ns
+Placed WNS, clk            -1.015 ns   n/a         -0.733 ns
+WNS after the tree         n/a         +0.261 ns   +0.318 ns
+Global route demand        40.35%      44.05%      39.55%
+Global route overflow      4,255       7,228       4,420
+Global route               passed      stopped     passed
+=========================  ==========  ==========  ==========
+
+R47's worst placed path of clk now runs from APB's pilot level register in
+the north strip to lane 5's chip register, a configuration path that the
+repair after the tree closes, and the stagger paths keep 0.638 ns.
+
+R47 routed with no violation, but its final setup is -0.510 ns (TNS
+-1.743 ns, five endpoints) with hold at +0.051 ns. All five failing paths
+start at one clock-gate group of lane 7's mapper (``g_bits_group[1]``),
+which the placer had put into the 16 um end gap east of column 3's south
+macro, at x = 3,472 um. Through the gap's crowded tracks the gate's output
+takes 0.881 ns and two repair buffers on the data path 0.796 and 1.075 ns.
+The macro's edge there carries only port 1's tied pins, so nothing of the
+lane needs the gap. R48 (commit ``7d9d639``) keeps the four end gaps free
+with soft blockages.
+
+R48_RESULT
+
+9 Result and Next Step
 ======================
 
-The RTL change removes the logic-depth path at placement, as the stagger
-paths read +0.312 ns on R37 against -1.015 ns on R35. The layouts show that
-the lanes' placement, and not the stagger logic, now decides congestion and
-the clock tree. A lane whose logic leaves its column makes the crossings and
-the tree longer. The next step is to hold each lane's logic to its column,
-with a region whose group takes every cell of the lane (found by its nets,
-since names do not serve, R38) or by soft blockages between the columns in
-the spine, and to lay the change out again. Both revisions would then need their whole sign-off.
-Release 1.0 keeps R35 and E09, without this change.
-
-Not run on R36 and R37: the ECO, the views, the project's other checks and
-the sign-off command.
+NEXT_STEP
