@@ -1,19 +1,20 @@
 .. ============================================================================
 .. r36_stagger_predecode.rst
-.. Lane time decoded a cycle ahead, trial layouts R36 to R38
+.. Lane time decoded a cycle ahead, layouts R36 to R49
 .. ============================================================================
 
-===================================================
-R36 to R38 Lane Time Decoded One Cycle Ahead
-===================================================
+=============================================
+R36 to R49 Lane Time Decoded One Cycle Ahead
+=============================================
 
 The signed-off base layout R35 still has a path at placement that is mostly
 logic, from the time base's stagger registers into each lane's chip
 multiplexer. This record reads it, gives the RTL change that removes it, and
-lays the change out three times. The layouts were made from branch
-``stagger``, which holds the change apart from release 1.0, and none is
-signed off. Each is a whole flow from a checkout of the commit named, at 8
-threads unless stated.
+lays the change out until its layout meets the flow's targets (R49). The
+layouts were made from branch ``stagger``, which holds the change apart from
+release 1.0, or from trial branches off it. Each is a whole flow from a
+checkout of the commit named, at 8 threads unless stated; R49 restarts R48
+from its clock-slew stage.
 
 1 The Path on R35
 =================
@@ -236,9 +237,47 @@ The macro's edge there carries only port 1's tied pins, so nothing of the
 lane needs the gap. R48 (commit ``7d9d639``) keeps the four end gaps free
 with soft blockages.
 
-R48_RESULT
+R48 routed with no violation. Its global route overflow, 2,309, is the
+lowest since the outline was frozen (R35: 4,255), and its final setup and
+hold are +0.081 ns and +0.091 ns. The project's clock check failed by
+15 ps: insertion delay 4.515 ns at ss_100C_1v60 against the 4.5 ns limit,
+at lane 2's gain entry 11, behind one of the eleven buffers that the
+clock-slew stage had put after clock gates (0.326 ns). The stage's single
+limit of 230 ps was set for the clkbuf_16 leaf nets, whose typical-corner
+slew in sign-off is 0.62 of the slow one (run record R32, section 6). On
+gate nets it is 0.58, so 245 ps keeps them at the same 143 ps or so. R49
+(commit ``dc36626``) restarts R48 from the clock-slew stage with 245 ps on
+nets that a gate drives and 230 ps on the others.
+
+=========================  ==========  ==========  ==========
+Figure                     R35         R48         R49
+=========================  ==========  ==========  ==========
+Global route overflow      4,255       2,309       2,309
+Detailed route violations  0           0           0
+Clock-slew buffers         1           11          5
+Final setup                +0.112 ns   +0.081 ns   +0.082 ns
+Final hold                 +0.088 ns   +0.091 ns   +0.091 ns
+Insertion delay, ss        4.142 ns    4.515 ns    4.395 ns
+Clock skew, ss             0.390 ns    0.574 ns    0.454 ns
+Insertion delay, ff        1.499 ns    1.622 ns    1.597 ns
+Clock check                PASS        FAIL        PASS
+=========================  ==========  ==========  ==========
+
+R49's latest register clock pin is lane 3's reset stage, and its earliest
+lane 1's chip register; the floorplan check passes on R48's placement,
+which R49 shares.
+
+On R49 the project's own checks pass: scan shift, clocks at both corners
+and modes, four-state, equivalence, the revision B window and mcon. The
+revision B ECO on it, E10, changed 1,381 instances (1.22%, 0.48% without
+the removed repeaters), ends at setup +0.100 ns and hold +0.086 ns after
+extraction, and passes its share, equivalence and scan checks.
 
 9 Result and Next Step
 ======================
 
-NEXT_STEP
+The strips' regions and the free end gaps, which the specification's
+floorplan section had planned, let the stagger change lay out: R49 meets the
+flow's timing, routing and clock targets with the stagger paths at
++0.638 ns at placement (R47's placement flow), where R35 had -1.015 ns.
+Both revisions of R49 go to their whole sign-off next.
