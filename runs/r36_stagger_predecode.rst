@@ -263,9 +263,36 @@ Insertion delay, ff        1.499 ns    1.622 ns    1.597 ns
 Clock check                PASS        FAIL        PASS
 =========================  ==========  ==========  ==========
 
+The picture below is drawn by ``scripts/congestion_picture.tcl`` from R48's
+placed DEF and its global route's congestion report, as R36's in section 3:
+green tiles are short of fewer than 25 tracks and blue tiles of more. The
+strips, the channels and the end gaps are clear, and the short tiles lie in
+the spine.
+
+.. image:: r48_congestion.png
+   :width: 600
+
 R49's latest register clock pin is lane 3's reset stage, and its earliest
 lane 1's chip register; the floorplan check passes on R48's placement,
 which R49 shares.
+
+At that placement, read as in section 1, the stagger paths keep +0.471 ns.
+The worst path of clk is now inside lane 6's mapper, from its ``symbol``
+register through the Walsh sum to ``sum_q[6]``, 28 cells at -1.307 ns. The
+same path reads -0.207 to +0.202 ns in lanes 0 to 4 and -0.675 and
+-0.665 ns in lanes 5 and 7 (R35: -0.148 to +0.239 ns in all lanes), so the
+spread of the eastern lanes' mappers at this placement, not the logic, sets
+it. The repair after the tree closes it, as it closed the stagger paths on
+R35.
+
+=====================================  ==========  ==========
+Path at placement                      R35         R49
+=====================================  ==========  ==========
+Stagger registers to a lane            -1.015 ns   +0.471 ns
+Mapper sum, worst lane                 -0.148 ns   -1.307 ns
+Mapper sum, lanes 0 to 4               -0.080 ns   -0.207 ns
+Worst of clk                           -1.015 ns   -1.307 ns
+=====================================  ==========  ==========
 
 On R49 the project's own checks pass: scan shift, clocks at both corners
 and modes, four-state, equivalence, the revision B window and mcon. The
@@ -278,6 +305,7 @@ extraction, and passes its share, equivalence and scan checks.
 
 The strips' regions and the free end gaps, which the specification's
 floorplan section had planned, let the stagger change lay out: R49 meets the
-flow's timing, routing and clock targets with the stagger paths at
-+0.638 ns at placement (R47's placement flow), where R35 had -1.015 ns.
+flow's timing, routing and clock targets, and the stagger paths read
++0.471 ns at placement, where R35 had -1.015 ns. The placed worst path has
+moved to the eastern lanes' mapper sums, a matter of their placement.
 Both revisions of R49 go to their whole sign-off next.
