@@ -68,6 +68,18 @@ R36    822d88d     global       +0.232 ns   0           +0.072 ns   11,182      
 R37    8468b3f     GDS          +0.116 ns   0           +0.094 ns   17,635       0      6.118 mm2   r36_stagger_predecode
 R38    f29cc68     clock tree   -78.5 ns    -277,406    +0.005 ns   n/a          n/a    6.118 mm2   r36_stagger_predecode
                    (stopped)                ns
+R39    bb68ffd     clock tree   +0.319 ns   0           +0.063 ns   89,049       n/a    6.118 mm2   r36_stagger_predecode
+R40    3facd36     clock tree   +0.161 ns   0           +0.064 ns   47,609       n/a    6.118 mm2   r36_stagger_predecode
+R41    8e5b6bd     clock tree   +0.142 ns   0           +0.060 ns   23,800       n/a    6.118 mm2   r36_stagger_predecode
+R42    182f5dc     GDS          +0.116 ns   0           +0.094 ns   17,635       0      6.118 mm2   r36_stagger_predecode
+R43    2098fc9     clock tree   +0.232 ns   0           +0.072 ns   11,831       n/a    6.118 mm2   r36_stagger_predecode
+R44    8d9001e     clock tree   +0.137 ns   0           not read    13,738       n/a    6.118 mm2   r36_stagger_predecode
+R45    e58832f     clock tree   +0.127 ns   0           not read    17,848       n/a    6.118 mm2   r36_stagger_predecode
+R46    cc86d01     clock tree   +0.261 ns   0           not read    7,228        n/a    6.118 mm2   r36_stagger_predecode
+R47    0f8d41f     GDS          -0.510 ns   -1.743 ns   +0.051 ns   4,420        0      6.118 mm2   r36_stagger_predecode
+R48    7d9d639     GDS          +0.081 ns   0           +0.091 ns   2,309        0      6.118 mm2   r36_stagger_predecode
+R49    dc36626     GDS          +0.082 ns   0           +0.091 ns   2,309        0      6.118 mm2   r36_stagger_predecode
+E10    dc36626     GDS (ECO)    +0.100 ns   0           +0.086 ns   not read     0      6.118 mm2   r36_stagger_predecode
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -92,7 +104,12 @@ A clean clone's CI run rebuilt R35 to the same final netlist. R36 and R37
 ran on branch ``stagger``, which is not part of release 1.0; R36's slack is
 that after the clock tree, since its global route stopped. R38 ran at 4
 threads and was stopped after the clock tree; its figures are those at
-placement.
+placement. R39 to R49 and E10 ran on branch ``stagger`` or on trial branches
+off it; R40, R41, R43 and R45 at 7 threads. Where the stage is the clock
+tree, global routing stopped (GRT-0116) and the slack is that after the
+tree, and the overflow that of the stopped global route. R49 restarts R48
+from its clock-slew stage and shares its global route; E10 is the ECO on
+R49.
 
 The sign-off runs are listed below.
 
