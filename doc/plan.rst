@@ -411,7 +411,14 @@ synthesis fills about 56% of the spine, or 43% of the spine and the open
 parts of the channels together. The strips hold only the units listed for
 them. Lane logic is kept out of the strips by placement regions, because
 every lane cell placed in a strip adds its nets to the crossings of section
-4.4.
+4.4. During global placement each strip's units form the group of an
+inclusive region over the strip, which keeps every other cell out of it.
+Synthesis names only about half of a unit's cells in its hierarchy, so a
+cell joins the unit that most of its neighbours on nets of up to 40 pins
+belong to. The regions are removed before timing repair, whose buffers join
+no group. Without them the placer put up to 53% of a lane's cells into the
+north strip, and global routing fell short there (run record R36, sections
+7 and 8).
 
 4.3 Macros
 ----------
@@ -442,9 +449,12 @@ Column  Lanes  North row  South row  Port 0 short-edge pins open on
 ======  =====  =========  =========  ==============================
 
 The end gaps at the west and east ends of each row face the port 1 short
-edges of the end macros. They must be at least 15 um wide, for the tie cells
-of port 1 and for tap cells, and are set to 16.10 um (35 sites). Every macro
-has a placement halo of 1.38 um (three sites).
+edges of the end macros. They must be at least 15 um wide, for tap cells, and
+are set to 16.10 um (35 sites). Soft placement blockages keep other cells out
+of them, so that their tracks serve the routes at the die ends, among them
+the ties of port 1; a clock gate group placed in one cost 0.5 ns of setup
+through the gap's crowded tracks (run record R36, section 8). Every macro has
+a placement halo of 1.38 um (three sites).
 
 4.4 Channels
 ------------
@@ -517,7 +527,10 @@ The mouths of every channel have soft placement blockages, which reach 25 um
 into the channel and 10 um out into the strip or the spine. Global placement
 keeps cells out of them, where the crossing nets turn, while buffers from
 timing repair may still be placed there. The rest of a channel takes
-placement, chiefly the store logic at the short-edge pins of its SRAMs.
+placement, chiefly the store logic at the short-edge pins of its SRAMs. A
+north-row channel between two macros that both face away from it holds no
+port 0 pins and needs no store logic, so a soft blockage covers it whole and
+leaves it to the crossings of the RPC bus (run record R36, section 4).
 
 4.5 Pins
 --------
@@ -618,9 +631,12 @@ legalisation spreads a group along one row, or the router takes its net
 round a crowded spot, the gate's pins can come out over that, and only the
 routed wires show it. A stage after routing therefore reads every register
 clock pin at ss_100C_1v60 on the extracted wires and gives each clock net
-with a pin over 245 ps, about 142 ps at the typical corner, a clkbuf_8 at
-the middle of its registers (flow/clock_slew.tcl). On R35 that was one gate
-net, lane 0's RPC group 11.
+with a pin over its limit a clkbuf_8 at the middle of its registers
+(flow/clock_slew.tcl). The typical corner reads 0.58 of the slow slew on gate
+nets and 0.62 on the clkbuf_16 leaf nets, so the limit is 245 ps on a net
+that a gate drives and 230 ps on any other, each about 143 ps at the typical
+corner. Each such buffer adds about 0.3 ns to its registers' insertion
+delay. On R49 the stage buffered five nets.
 
 The taps' trees still differ in depth with their pin counts and spans, and
 the strip taps lie at the end of longer column wires. A trim step after the
