@@ -2,19 +2,19 @@ name,figure,value
 flm,bench_chip_interval_cycles,84
 flm,bench_cycles,872054
 flm,bench_idle_slots,0
-flm,cell_area_um2,1.42651e+06
+flm,cell_area_um2,1.43453e+06
 flm,core_area_um2,6.06101e+06
 flm,die_area_um2,6.11823e+06
-flm,excepted_endpoints,13496
+flm,excepted_endpoints,13648
 flm,exceptions,10
-flm,hold_slack_ns,0.083472
+flm,hold_slack_ns,0.093848
 flm,max_delays_ns,9.688
 flm,period_ns,9.688
-flm,power_mw,185.785
-flm,setup_slack_ns,0.36478
-flm,synth_cells,87430
-flm,timed_endpoints,124441
-flm,wire_length_um,8.01722e+06
+flm,power_mw,188.348
+flm,setup_slack_ns,0.023301
+flm,synth_cells,87632
+flm,timed_endpoints,124877
+flm,wire_length_um,8.23782e+06
 flm_revb,bench_chip_interval_cycles,84
 flm_revb,bench_cycles,872054
 flm_revb,bench_idle_slots,0
