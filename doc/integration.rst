@@ -37,10 +37,14 @@ R35    routed layout of commit ``5c20822``, the current base revision,
        with the pipelined core reset and the clock-slew stage
 E09    revision B, made by the ECO script on R35's database
 S12    whole sign-off of R35, and S13 that of E09 (run record R32)
+R49    routed layout of commit ``dc36626``, the current base revision,
+       with the lane time decoded a cycle ahead and the strips held to
+       their own units
+E10    revision B, made by the ECO script on R49's database
+S14    whole sign-off of R49, and S15 that of E10 (run record R36)
 =====  ===============================================================
 
-Both revisions are signed off (S12 and S13) and form release 1.0. Section
-12 lists what remains open.
+INTEGRATION_STATUS Section 12 lists what remains open.
 
 2 Revisions
 ===========
@@ -60,9 +64,9 @@ Chip output budget       3.9 ns                      5.33 ns
 Pass-through budget      3.9 ns                      4.85 ns
 Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.sdc
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
-Layout                   R35                         E09
-Changed instances        none                        1,107 (0.98%), at most 3%
-Sign-off                 S12, SIGNOFF PASS           S13, SIGNOFF PASS
+Layout                   R49                         E10
+Changed instances        none                        1,381 (1.22%), at most 3%
+Sign-off                 S14, SIGNOFF PASS           INTEGRATION_S15
 =======================  ==========================  ===================================
 
 3 Views
@@ -130,29 +134,29 @@ chip's met5 must reach through it to abut the straps.
 ======
 
 The pins lie on the edges below. Positions are in die coordinates from the
-south-west corner, along the edge (R35, which places them as R17 did).
+south-west corner, along the edge (R49).
 
 =====  =====  =====  ==================================================
 Edge   Layer  Pins   Contents
 =====  =====  =====  ==================================================
-North  met2   309    RPC port (rpc_*) at x = 1,127.23 to 1,726.15 um,
+North  met2   309    RPC port (rpc_*) at x = 1,148.39 to 1,726.15 um,
                      clk at 1,746.39 um, rst_n at 1,750.99 um, coded
-                     bits and side band (cb_*) at 1,766.63 to
-                     1,900.03 um, APB3 with pclk and presetn at
-                     2,086.79 to 2,545.87 um
+                     bits and side band (cb_*) at 1,778.59 to
+                     2,065.63 um, APB3 with pclk and presetn at
+                     2,086.79 to 2,544.95 um
 South  met2   193    chip_data of lane k in one band of 24 pins, lanes
                      0 and 1 at 90.39 to 191.59 um, 2 and 3 at
                      964.39 to 1,065.59 um, 4 and 5 at 1,886.23 to
                      1,987.43 um, 6 and 7 at 2,848.55 to 2,949.75 um,
                      then chip_strobe at 3,008.63 um
-West   met3   170    samp_in[159:0] at y = 11.22 to 227.46 um, scan_in,
-                     scan_en and scan_mode at 673.54 to 1,167.22 um
-East   met3   168    samp_out[159:0] at y = 11.22 to 227.46 um (base),
-                     scan_out at 859.86 to 869.38 um
+West   met3   170    samp_in[159:0] at y = 11.22 to 239.70 um, scan_in,
+                     scan_en and scan_mode at 673.54 to 1,161.78 um
+East   met3   168    samp_out[159:0] at y = 11.22 to 239.70 um (base),
+                     scan_out at 861.22 to 872.10 um
 =====  =====  =====  ==================================================
 
 The south edge keeps a window from x = 2,338.52 to 2,838.52 um free of pins
-in the base revision (R35, revision B window check). Revision B places
+in the base revision (R49, revision B window check). Revision B places
 samp_out there, so the chip's demodulator routes should approach the block
 from the south in that revision. Its edges differ from the base as follows.
 
@@ -160,7 +164,7 @@ from the south in that revision. Its edges differ from the base as follows.
 Edge   Layer  Pins   Contents in revision B
 =====  =====  =====  ==================================================
 South  met2   353    as in the base, and samp_out[159:0] in the window
-                     at x = 2,340.71 to 2,836.59 um in bit order (E09)
+                     at x = 2,340.71 to 2,836.59 um in bit order (E10)
 East   met3   8      scan_out only
 =====  =====  =====  ==================================================
 
@@ -188,29 +192,29 @@ block's registers. The chip's tree must therefore deliver clk to the block's
 pin earlier than to the chip's own sinks by that mean, and likewise pclk.
 The mean latency, midway between the early and late arrival with 5% on-chip
 variation, is the figure that sign-off prints at its end. Earlier figures
-(S02 on R05, S08 on R30) no longer hold, since the tree was rebuilt.
+(S02 on R05, S08 on R30, S12 and S13 on release 1.0) no longer hold, since
+the tree was rebuilt.
 Revision B keeps the base's clock tree.
 
 =====  ==========  ============  ============  ============  =====
 Clock  Revision    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Run
 =====  ==========  ============  ============  ============  =====
-clk    base        3.649 ns      2.029 ns      1.355 ns      S12
-pclk   base        0.855 ns      0.476 ns      0.321 ns      S12
-clk    revision B  3.649 ns      2.029 ns      1.354 ns      S13
-pclk   revision B  0.855 ns      0.476 ns      0.321 ns      S13
+clk    base        3.865 ns      2.150 ns      1.434 ns      S14
+pclk   base        0.813 ns      0.459 ns      0.313 ns      S14
+INTEGRATION_ARRIVALS
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
-clock tree paths, without on-chip variation, as follows (views of R35 and
-E09, which agree to 1 ps, since the ECO keeps the clock tree). The values
+clock tree paths, without on-chip variation, as follows (views of R49 and
+E10, which agree to 3 ps, since the ECO keeps the clock tree). The values
 at 0.3 ns are interpolated in the tables, as a timer does.
 
 =====  =========  ============  ============  ============  ============
 Clock  Slew       ss, earliest  ss, latest    ff, earliest  ff, latest
 =====  =========  ============  ============  ============  ============
-clk    0 ns       3.468 ns      3.840 ns      1.246 ns      1.390 ns
-clk    0.3 ns     3.601 ns      3.973 ns      1.303 ns      1.447 ns
-pclk   0 ns       0.586 ns      0.592 ns      0.228 ns      0.232 ns
+clk    0 ns       3.647 ns      4.079 ns      1.314 ns      1.483 ns
+clk    0.3 ns     3.780 ns      4.212 ns      1.371 ns      1.540 ns
+pclk   0 ns       0.637 ns      0.650 ns      0.249 ns      0.254 ns
 =====  =========  ============  ============  ============  ============
 
 The tree stands against its limits as follows, at ss_100C_1v60. It is the
@@ -220,10 +224,10 @@ unchanged.
 =========================================  ========  ========  =====
 Quantity                                   Limit     Measured  Run
 =========================================  ========  ========  =====
-clk insertion delay, latest register with  4.5 ns    4.142 ns  R35
+clk insertion delay, latest register with  4.5 ns    4.395 ns  R49
 5% late derate
-clk spread of the register arrivals        0.6 ns    0.390 ns  R35
-Port register arrival against the mean     0.5 ns    0.127 ns  S12
+clk spread of the register arrivals        0.6 ns    0.454 ns  R49
+Port register arrival against the mean     0.5 ns    0.169 ns  S14
 =========================================  ========  ========  =====
 
 The first two figures come from the project's clock check, the third from
@@ -260,8 +264,8 @@ slack over both modes is as follows.
 ==========  ===================  ===================  =====
 Revision    Setup, ss_100C_1v60  Hold, ff_n40C_1v95   Run
 ==========  ===================  ===================  =====
-base        +0.365 ns            +0.083 ns            S12
-revision B  +0.241 ns            +0.083 ns            S13 
+base        +0.023 ns            +0.094 ns            S14
+INTEGRATION_SLACK
 ==========  ===================  ===================  =====
 
 6.1 Values at the pins
@@ -356,15 +360,13 @@ shift  1        1          both clocks at 25 MHz, resets act from their
 
 There are eight chains, each from scan_in[k] to scan_out[k]. No chain mixes
 clk and pclk flip-flops, so none needs a lockup latch. The chains are as
-follows (R35, stitch report).
+follows (R49, stitch report).
 
 =============  =====  ======
 Chains         Clock  Length
 =============  =====  ======
-0              clk    3,491
-1              clk    3,488
-2, 4, 5, 6     clk    3,489
-3              clk    3,490
+0, 1, 3, 5     clk    3,500
+2, 4, 6        clk    3,499
 7              pclk   86
 =============  =====  ======
 
@@ -374,14 +376,14 @@ Chains         Clock  Length
 The supplies are vccd1 and vssd1. Their pins are the block's horizontal met5
 straps, 1.60 um wide and 3,481.74 um long, 35 of each supply at a pitch of
 50 um. The chip grid can join them only at their west and east ends, since
-met5 is the top metal. The block's power is as follows (S12, sustained
+met5 is the top metal. The block's power is as follows (S14, sustained
 workload, tt_025C_1v80).
 
 ===============  ========
 Part             Power
 ===============  ========
-Total            185.8 mW
-Clock            54.1 mW
+Total            188.3 mW
+Clock            55.7 mW
 Eight SRAMs      54.9 mW
 Leakage          0.14 mW
 ===============  ========
@@ -394,7 +396,7 @@ depends on where its straps are fed, as follows.
 ===========================================  =========  =========  =====
 Feed                                         vccd1      vssd1      Run
 ===========================================  =========  =========  =====
-every strap held along its length,           0.86 mV    0.93 mV    S12
+every strap held along its length,           0.86 mV    0.93 mV    S14
 workload power
 both ends of every strap, 358 mW at          45.9 mV    45.1 mV    V01
 activity 0.1 (ss_100C_1v60)
@@ -424,10 +426,10 @@ samp_in[159:0] reaches samp_out[159:0] through exactly two register stages
 of clk, so samp_out in cycle t + 2 equals samp_in in cycle t. The stages have
 no reset, and samp_out is unknown for two cycles after clk starts
 (Invermere-FLM Interface, section 9). The specification plans the two
-stages at one third and two thirds of the core width. In R35 both stand in
-the south strip between x = 1,427 and 3,080 um, so each samp_in bit runs
-1.4 to 3.1 mm from its pin to the first stage. The port budgets of section 6
-are met in both revisions all the same (S12, S13).
+stages at one third and two thirds of the core width. In R35 both stood in
+the south strip between x = 1,427 and 3,080 um, so each samp_in bit ran
+1.4 to 3.1 mm from its pin to the first stage; R49's were not measured. The
+port budgets of section 6 are met all the same (S14, INTEGRATION_PT).
 
 11 Scheduler and Software
 =========================
@@ -472,9 +474,10 @@ The items below are open. Each will change a figure of these notes.
 ==================================  =================================================
 Item                                State
 ==================================  =================================================
-Clock-pin slew, typical corner      149.92 ps in S12 against 150 ps, with no
-                                    margin (run record R32, section 6)
-Clock insertion delay               within its limit, 0.14 ns over the 4.0 ns
+Setup margin                        +0.023 ns in S14, on the reset assertion
+                                    into the output stage (shift) and the RPC
+                                    bus into lane 6 (func, +0.028 ns)
+Clock insertion delay               within its limit, 0.40 ns over the 4.0 ns
                                     budget (section 5.1)
 SRAM timing and power               typical view only, so the Liberty models and the
                                     power figures are estimates

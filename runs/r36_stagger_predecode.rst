@@ -300,8 +300,69 @@ revision B ECO on it, E10, changed 1,381 instances (1.22%, 0.48% without
 the removed repeaters), ends at setup +0.100 ns and hold +0.086 ns after
 extraction, and passes its share, equivalence and scan checks.
 
-9 Result and Next Step
-======================
+9 Sign-off of R49
+=================
+
+S14 is the whole sign-off of R49, run at 10 jobs from a checkout of commit
+``532a537`` (the flow and RTL of ``dc36626``) on a copy of R49's build
+folder. It ran beside revision B's sign-off, whose first try was stopped for
+memory after 55 minutes, and took 2 h 7 min. Its lines, without the notes
+but for the mutants':
+
+.. code-block:: text
+
+    signoff 1.6d: flm (block, sky130hd)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        13 of 13 items passed, 721 s
+    PASS  electrical   19 of 19 items passed, 1251 s
+    PASS  slack        45 of 45 items passed, 1268 s
+    PASS  clocks       16 of 16 items passed, 2869 s
+    PASS  lvs          10 of 10 items passed, 4781 s
+    PASS  gatesim      18 of 18 items passed, 4920 s
+    PASS  rtl          7 of 7 items passed, 5517 s
+    PASS  drc          3 of 3 items passed, 6783 s
+    PASS  mutants      2 of 2 items passed, 7590 s
+      note: survivor 7 (all): rtl/flm_clkgate.v:13: ... clk inverted at
+            pin CLK of g_lane[5].u_lane.u_mac.g_entry[5].u_drc_gate.u_cell
+      note: survivor 95 (control): rtl/flm_chipmux.v:147: ...pn_index[3]
+            inverted in 'seeking <= 1'b0;'
+      note: survivor 110 (control): rtl/flm_mac.v:57:
+            g_lane[4].u_lane.u_mac.word_taken is never reset
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS flm: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+The other 17 checks (size, structure, antenna, equiv, crossings, grid,
+coverage, parasitics, corners, placement, macros, exceptions, constrained,
+sdc, power, ir, routing) passed as well. Its figures against S12's on R35:
+
+===============================  ==============  ==============
+Figure                           S12 (R35)       S14 (R49)
+===============================  ==============  ==============
+Setup slack, worst mode          +0.365 ns       +0.023 ns
+Hold slack                       +0.083 ns       +0.094 ns
+Port register skew               0.127 ns        0.169 ns
+Clock-pin slew, tt               149.92 ps       144.08 ps
+Mean clk arrival, ss             3.649 ns        3.865 ns
+Power, sustained workload        185.8 mW        188.3 mW
+IR drop                          0.93 mV         0.93 mV
+Mutants, all and control         28/30, 19/20    29/30, 18/20
+Coverage, lines and branches     99.4%, 97.8%    99.4%, 97.9%
+Synthesized cells                87,430          87,632
+===============================  ==============  ==============
+
+The worst setup path in the shift mode is the assertion of rst_n through
+the reset stages' bypass into the output stage, +0.023 ns against its
+9.688 ns bound, and in the functional mode the RPC bus from its port
+register in the north strip to lane 6's MAC, +0.028 ns. Both are wire
+across the die from a unit in a strip: with the strips held to their own
+units, the lanes' logic no longer reaches toward them. The three mutant
+survivors are the kinds that the README argues (the gate clock of a gain
+entry, the PN index where a seek is abandoned, the reset of word_taken).
+
+10 Result and Next Step
+=======================
 
 The strips' regions and the free end gaps, which the specification's
 floorplan section had planned, let the stagger change lay out: R49 meets the

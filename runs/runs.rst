@@ -187,4 +187,10 @@ SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01
                    logic,    against 0.5 ns, R05's tree), 16 checks PASS,
                    layout,   drc stopped after an hour
                    lvs
+S14    R49         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r36_stagger_predecode
+                             gatesim, rtl and mutants among them; setup
+                             +0.023 ns, hold +0.094 ns; figures recorded
+S15    E10         all,      S15_VERDICT r36_stagger_predecode
+                   revision
+                   B
 =====  ==========  ========  ==============================================  =====================
