@@ -44,7 +44,8 @@ E10    revision B, made by the ECO script on R49's database
 S14    whole sign-off of R49, and S15 that of E10 (run record R36)
 =====  ===============================================================
 
-INTEGRATION_STATUS Section 12 lists what remains open.
+Both revisions of the current layout are signed off (S14 and S15) and form
+release 1.1; release 1.0 (S12 and S13 on R35 and E09) is superseded. Section 12 lists what remains open.
 
 2 Revisions
 ===========
@@ -66,7 +67,7 @@ Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.s
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
 Layout                   R49                         E10
 Changed instances        none                        1,381 (1.22%), at most 3%
-Sign-off                 S14, SIGNOFF PASS           INTEGRATION_S15
+Sign-off                 S14, SIGNOFF PASS           S15, SIGNOFF PASS
 =======================  ==========================  ===================================
 
 3 Views
@@ -201,7 +202,8 @@ Clock  Revision    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Run
 =====  ==========  ============  ============  ============  =====
 clk    base        3.865 ns      2.150 ns      1.434 ns      S14
 pclk   base        0.813 ns      0.459 ns      0.313 ns      S14
-INTEGRATION_ARRIVALS
+clk    revision B  3.863 ns      2.149 ns      1.434 ns      S15
+pclk   revision B  0.813 ns      0.459 ns      0.313 ns      S15
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
@@ -265,7 +267,7 @@ slack over both modes is as follows.
 Revision    Setup, ss_100C_1v60  Hold, ff_n40C_1v95   Run
 ==========  ===================  ===================  =====
 base        +0.023 ns            +0.094 ns            S14
-INTEGRATION_SLACK
+revision B  +0.046 ns            +0.094 ns            S15
 ==========  ===================  ===================  =====
 
 6.1 Values at the pins
@@ -429,7 +431,7 @@ no reset, and samp_out is unknown for two cycles after clk starts
 stages at one third and two thirds of the core width. In R35 both stood in
 the south strip between x = 1,427 and 3,080 um, so each samp_in bit ran
 1.4 to 3.1 mm from its pin to the first stage; R49's were not measured. The
-port budgets of section 6 are met all the same (S14, INTEGRATION_PT).
+port budgets of section 6 are met all the same (S14, S15).
 
 11 Scheduler and Software
 =========================

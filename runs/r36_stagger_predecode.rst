@@ -361,6 +361,14 @@ units, the lanes' logic no longer reaches toward them. The three mutant
 survivors are the kinds that the README argues (the gate clock of a gain
 entry, the PN index where a seek is abandoned, the reset of word_taken).
 
+S15 is the whole sign-off of E10, revision B, run at 6 jobs beside S14 and
+the CI run from the same checkout; it took 3 h 6 min. It ended with
+``SIGNOFF PASS flm_revb: 30 passed; not applicable: rebuilt, levels,
+faults, record``, frozen, DRC, LVS, slack, clocks, gatesim, rtl and mutants
+among the passed checks, with setup +0.046 ns and hold +0.094 ns, power
+186.4 mW, and the same three mutant survivors as S14 (29 of 30 and 18 of
+20).
+
 10 Result and Next Step
 =======================
 
@@ -369,4 +377,6 @@ floorplan section had planned, let the stagger change lay out: R49 meets the
 flow's timing, routing and clock targets, and the stagger paths read
 +0.471 ns at placement, where R35 had -1.015 ns. The placed worst path has
 moved to the eastern lanes' mapper sums, a matter of their placement.
-Both revisions of R49 go to their whole sign-off next.
+S14 and S15 signed both revisions off, and they form release 1.1. The
+setup margins left, +0.023 ns and +0.028 ns on wires that cross the die
+from a strip, are the next thing to widen.

@@ -190,7 +190,7 @@ SB1    E01         timing,   FAIL on clocks (port register skew 0.569 ns     e01
 S14    R49         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r36_stagger_predecode
                              gatesim, rtl and mutants among them; setup
                              +0.023 ns, hold +0.094 ns; figures recorded
-S15    E10         all,      S15_VERDICT r36_stagger_predecode
-                   revision
-                   B
+S15    E10         all,      PASS: 30 checks PASS, frozen, DRC, LVS, slack,  r36_stagger_predecode
+                   revision  clocks, gatesim and mutants among them; setup
+                   B         +0.046 ns, hold +0.094 ns; figures recorded
 =====  ==========  ========  ==============================================  =====================
