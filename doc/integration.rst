@@ -45,7 +45,8 @@ S14    whole sign-off of R49, and S15 that of E10 (run record R36)
 =====  ===============================================================
 
 Both revisions of the current layout are signed off (S14 and S15) and form
-release 1.1; release 1.0 (S12 and S13 on R35 and E09) is superseded. Section 12 lists what remains open.
+release 1.1; release 1.0 (S12 and S13 on R35 and E09) is superseded.
+Section 12 lists what remains open.
 
 2 Revisions
 ===========

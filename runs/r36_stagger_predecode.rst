@@ -355,17 +355,19 @@ Synthesized cells                87,430          87,632
 The worst setup path in the shift mode is the assertion of rst_n through
 the reset stages' bypass into the output stage, +0.023 ns against its
 9.688 ns bound, and in the functional mode the RPC bus from its port
-register in the north strip to lane 6's MAC, +0.028 ns. Both are wire
-across the die from a unit in a strip: with the strips held to their own
-units, the lanes' logic no longer reaches toward them. The three mutant
+register in the north strip to lane 6's MAC, +0.028 ns. Both run from a pin
+or a unit in one strip across the die; how their delay splits into cells
+and wire was not read. The three mutant
 survivors are the kinds that the README argues (the gate clock of a gain
 entry, the PN index where a seek is abandoned, the reset of word_taken).
 
-S15 is the whole sign-off of E10, revision B, run at 6 jobs beside S14 and
-the CI run from the same checkout; it took 3 h 6 min. It ended with
+S15 is the whole sign-off of E10, revision B, the second try, run at 6 jobs
+from the same checkout beside the last 50 minutes of S14 and then beside the
+CI run on a clean clone; it took 3 h 6 min. It ended with
 ``SIGNOFF PASS flm_revb: 30 passed; not applicable: rebuilt, levels,
 faults, record``, frozen, DRC, LVS, slack, clocks, gatesim, rtl and mutants
-among the passed checks, with setup +0.046 ns and hold +0.094 ns, power
+among the passed checks, with setup +0.046 ns (the assertion of rst_n into
+the output stage, in the shift mode) and hold +0.094 ns, power
 186.4 mW, and the same three mutant survivors as S14 (29 of 30 and 18 of
 20).
 
