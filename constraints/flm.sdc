@@ -27,17 +27,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# scan_en selects the scan data of every flip-flop, scan_mode bypasses the
-# reset synchronizers and enables every clock gate.
+# scan_en selects the scan data of every flip-flop and enables every clock
+# gate through its test input; scan_mode bypasses the reset synchronizers.
 if {$flm_mode eq "func"} {
-    # functional data into every flip-flop
+    # functional data into every flip-flop, clock gates on their enables
     set_case_analysis 0 [get_ports scan_en]
-    # reset synchronizers and clock gates in use
+    # reset synchronizers in use
     set_case_analysis 0 [get_ports scan_mode]
 } else {
-    # scan data into every flip-flop
+    # scan data into every flip-flop, clock gates open
     set_case_analysis 1 [get_ports scan_en]
-    # resets from their pins, clock gates open
+    # resets from their pins
     set_case_analysis 1 [get_ports scan_mode]
 }
 
