@@ -206,8 +206,13 @@ module flm_apb #(
                     end
                 end
                 CORE_BUSY: begin
-                    if (decode_q) begin
-                        decode_q <= 1'b0;
+                    decode_q <= 1'b0;
+                    if (!request_seen) begin
+                        // presetn withdrew the request: the lanes drop it
+                        // with cfg_valid, and the core is idle again
+                        cfg_valid    <= 1'b0;
+                        core_state_q <= CORE_IDLE;
+                    end else if (decode_q) begin
                         if (lane_access) begin
                             cfg_valid <= 1'b1;
                         end else begin

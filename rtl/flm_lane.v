@@ -187,7 +187,10 @@ module flm_lane #(
 
     // A request is taken once when cfg_valid rises in this lane's range and
     // answered once. cfg_valid stays high for a cycle after the acknowledge,
-    // so the lane waits for it to fall before it takes the next.
+    // so the lane waits for it to fall before it takes the next. A request
+    // whose cfg_valid falls before the answer was withdrawn by presetn: the
+    // lane drops it in the next cycle, so a write is either done whole or not
+    // at all.
     reg request_busy;
     reg request_active;
     reg request_write;
@@ -225,8 +228,10 @@ module flm_lane #(
             request_write  <= cfg_write;
             request_offset <= cfg_addr[8:0];
         end else begin
-            if (!cfg_valid)
+            if (!cfg_valid) begin
                 request_busy   <= 1'b0;
+                request_active <= 1'b0;
+            end
             if (respond)
                 request_active <= 1'b0;
         end
