@@ -264,7 +264,7 @@ function:
 ci: ci-flow final check-equiv check-revb-window ci-revb function
 
 # Both revisions, the base first and revision B from its routed database
-signoff: final checks ci-revb
+signoff: final checks ci-revb check-sram-read-revb
 	$(SIGNOFF) run signoff/flm.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/flm_revb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
 

@@ -9,9 +9,9 @@ GATE_MODEL  := tb/cells/sky130_fd_sc_hd__sdlclkp.v
 
 .PHONY: checks check-scan check-clocks check-four-state check-equiv check-revb-window check-mcon
 .PHONY: check-scan-failure check-clocks-failure check-four-state-failure check-equiv-failure check-revb-window-failure
-.PHONY: check-mcon-failure
+.PHONY: check-mcon-failure check-sram-read check-sram-read-failure
 
-checks: check-scan check-clocks check-four-state check-equiv check-revb-window check-mcon
+checks: check-scan check-clocks check-four-state check-equiv check-revb-window check-mcon check-sram-read
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -161,3 +161,34 @@ check-mcon-failure:
 	rm -f $(MCON_DIR)/failure.rpt
 	! scripts/check_mcon --layout tests/cases/mcon_merged.txt --report $(MCON_DIR)/failure.rpt
 	grep -q '^FAIL mcon 0.295 x 0.170 um' $(MCON_DIR)/failure.rpt
+
+# ------------------------------------------------------------------------------
+# SRAM read path reserve
+# ------------------------------------------------------------------------------
+# Every path from a dout0 pin to its read register keeps 2 ns of the half
+# period at ss_100C_1v60, in the functional mode.
+SRAM_READ_DIR := $(CHECKS_DIR)/sram_read
+
+# layout folder, report folder, SDC
+define sram_read_run
+	rm -rf $(2) && mkdir -p $(2)
+	cp $(1)/6_final.def $(1)/6_final.ss.spef $(2)/
+	SRAM_READ_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SRAM_READ_LIBS="$(SLOW_LIB) $(SRAM_LIB)" \
+	    SRAM_READ_DEF=$(2)/6_final.def SRAM_READ_SPEF=$(2)/6_final.ss.spef SRAM_READ_SDC=$(3) \
+	    SRAM_READ_REPORT=$(2)/sram_read.rpt timeout 900 $(SRAM_READ_RUN) scripts/check_sram_read.tcl > $(2)/sram_read.log 2>&1 || true
+	grep -q '^SRAM READ \(PASS\|FAIL\)' $(2)/sram_read.rpt || echo "FAIL the check did not finish" >> $(2)/sram_read.rpt
+	cat $(2)/sram_read.rpt
+endef
+
+check-sram-read: $(FLOW_DIR)/6_final.odb $(SRAM_LEF) $(SRAM_LIB)
+	$(call sram_read_run,$(FLOW_DIR),$(SRAM_READ_DIR),constraints/flm_func.sdc)
+	! grep -q '^FAIL' $(SRAM_READ_DIR)/sram_read.rpt
+	grep -q '^SRAM READ PASS' $(SRAM_READ_DIR)/sram_read.rpt
+
+# The read four times slower than its typical view, and one read data pin
+# false.
+check-sram-read-failure: $(FLOW_DIR)/6_final.odb $(SRAM_LEF) $(SRAM_LIB)
+	$(call sram_read_run,$(FLOW_DIR),$(SRAM_READ_DIR)_failure,tests/cases/sram_read_slow.sdc)
+	grep -q '^FAIL g_lane\[0\].u_lane.u_store.u_sram.u_macro/dout0\[5\] has no timed path' $(SRAM_READ_DIR)_failure/sram_read.rpt
+	grep -q '^FAIL .*under the 2.0 ns reserve' $(SRAM_READ_DIR)_failure/sram_read.rpt
+	grep -q '^SRAM READ FAIL' $(SRAM_READ_DIR)_failure/sram_read.rpt

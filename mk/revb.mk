@@ -6,7 +6,7 @@ REVB_LOGS   := $(REVB_DIR)/logs
 REVB_CHECKS := $(CHECKS_DIR)/revb
 REVB_SDC    := constraints/flm.sdc constraints/flm_revb.sdc constraints/flm_revb_func.sdc
 
-.PHONY: revb check-eco-share check-eco-share-failure check-equiv-revb check-scan-revb signoff-revb ci-revb
+.PHONY: revb check-eco-share check-eco-share-failure check-equiv-revb check-scan-revb check-sram-read-revb signoff-revb ci-revb
 
 # ------------------------------------------------------------------------------
 # ECO on the base database
@@ -60,9 +60,17 @@ check-scan-revb: $(REVB_DIR)/6_final.odb
 	grep -q '^SCAN PASS' $(REVB_CHECKS)/scan/scan.log
 
 # ------------------------------------------------------------------------------
+# SRAM read path reserve of the ECO layout
+# ------------------------------------------------------------------------------
+check-sram-read-revb: $(REVB_DIR)/6_final.odb $(SRAM_LEF) $(SRAM_LIB)
+	$(call sram_read_run,$(REVB_DIR),$(REVB_CHECKS)/sram_read,$(REVB_FUNC_SDC))
+	! grep -q '^FAIL' $(REVB_CHECKS)/sram_read/sram_read.rpt
+	grep -q '^SRAM READ PASS' $(REVB_CHECKS)/sram_read/sram_read.rpt
+
+# ------------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 ci-revb: revb check-eco-share check-eco-share-failure check-equiv-revb
 
-signoff-revb: revb check-eco-share check-equiv-revb
+signoff-revb: revb check-eco-share check-equiv-revb check-sram-read-revb
 	$(SIGNOFF) run signoff/flm_revb.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS)
