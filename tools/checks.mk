@@ -13,6 +13,9 @@ FOUR_STATE_SIM  = $(SIM) sim --threads 4 --top four_state_tb
 # Clock tree timing, one corner and mode a session
 CLOCK_RUN       = $(PNR_RUN)
 
+# SRAM read path at the slow corner
+SRAM_READ_RUN   = $(PNR_RUN)
+
 # Equivalence: the reference without the scan outputs, then the job. The
 # checker refuses paths through symbolic links, so it runs in the real folder.
 EQUIV_JOB       := tools/eqcheck/flm.yaml
