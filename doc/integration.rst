@@ -328,19 +328,25 @@ Reset    Clock   Minimum     Effect of this reset alone
 rst_n    clk     200 ns      lanes, stores, time base and core registers reset,
                              cb_tready low, APB accesses to core registers end with
                              PSLVERR, gain table kept
-presetn  pclk    200 ns      APB3 slave and its side of the crossing reset, the core
-                             keeps transmitting
+presetn  pclk    200 ns      APB3 slave and its side of the crossing reset, a request
+                             in progress withdrawn, the core keeps transmitting
 =======  ======  ==========  ===========================================================
 
 Both clocks must run while either reset is low, because the minimum length
 covers the synchronizer of the reset's own clock, the synchronizer that
-carries the core's reset state into pclk and one request and acknowledge of
-the crossing. The core leaves reset on the third clk edge after rst_n rises:
-two in the synchronizer and one in the reset stage beside each unit. The resets may be asserted and released in any order, alone or
-together. At power-up the chip should proceed as follows:
+carries the core's reset state into pclk, one request and acknowledge of the
+crossing and, for presetn, the withdrawal of a request in progress. The core
+leaves reset on the third clk edge after rst_n rises: two in the synchronizer
+and one in the reset stage beside each unit. The resets may be asserted and
+released in any order, alone or together. What becomes of a write that a
+reset cuts is given in the Invermere-FLM Interface, section 8. At power-up the
+chip should proceed as follows:
 
 1. Hold rst_n and presetn low for at least 200 ns with both clocks running.
-2. Release both, in either order.
+2. Release both, in either order. An access to a core register whose setup
+   phase begins on one of the first three pclk edges after rst_n rises can
+   still end with PSLVERR, so the first such access should begin on the
+   fourth edge or later (Invermere-FLM Interface, section 8).
 3. Pulse cb_sync at the start of a PN period, which aligns the time base.
    cb_tready stays low until then, and the same holds after every rst_n.
 4. Write all 64 gain entries of a lane before setting its ENABLE bit.
@@ -442,8 +448,10 @@ full in the cited section of the Invermere-FLM Interface.
 
 * Credits. The scheduler starts with 32 credits per lane after rst_n, one
   per free page of 512 bits. It sends a header only while it holds credits
-  for all the packet's pages. Returned pages arrive on cb_credit_* within
-  4 x LANES + 16 cycles of being freed (section 5.2).
+  for all the packet's pages. As long as it keeps this rule, returned pages
+  arrive on cb_credit_* within 4 x LANES + 16 cycles of being freed, or of
+  the port taking a header that is dropped, and none are lost (sections 5.2
+  and 5.4).
 * Interlaces. Each interlace of a lane holds one packet in transmission and
   one waiting. The scheduler sends a header for an interlace only when no
   packet waits there, that is from the decision point at which the previous

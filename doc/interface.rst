@@ -53,12 +53,14 @@ a slot and slot (0 to 15) within the 32,768-chip PN period. Its reading in a
 cycle is written (slot, chip, phase). The PN chip index is
 m = 2,048 x slot + chip, and the interlace of a slot is slot modulo 4.
 
-After rst_n the time base is unaligned. cb_sync is registered at the port. If
-cb_sync is high at the port in cycle t, the time base reads (0, 0, 0) in cycle
-t + 2 and is aligned from then on. Later pulses are compared with the
-expected boundary. A pulse in a cycle in which the time base reads
-(15, 2047, 82) is on the boundary and changes nothing. Any other pulse is
-counted in SYNC_MISS and ignored. Only rst_n clears the alignment.
+After rst_n the time base is unaligned. cb_sync is registered at the port, and
+it is first taken on the fourth clk edge after rst_n rises. Each cycle in
+which cb_sync is high is a pulse. If cb_sync is high at the port in cycle t,
+the time base reads (0, 0, 0) in cycle t + 2 and is aligned from then on.
+Later pulses are compared with the expected boundary. A pulse in a cycle in
+which the time base reads (15, 2047, 82) is on the boundary and changes
+nothing. Any other pulse is counted in SYNC_MISS and ignored. Only rst_n
+clears the alignment.
 
 In this document a global cycle number G counts cycles of an aligned time base,
 G = 84 x m + phase, and wraps every 2,752,512 cycles.
@@ -104,6 +106,10 @@ data         (16 x DI, 16 x DQ), section 3.2
 idle data    (0, 0)
 ===========  ================================================================
 
+A write to PILOT_LEVEL applies from the chip after it reaches the core, and it
+reaches the core before pready rises. One pilot field can therefore carry both
+levels.
+
 3.2 Data chips
 --------------
 
@@ -123,8 +129,9 @@ with the Walsh function W16(w, c) = (-1) to the power popcount(w AND c).
 
 The symbol maps are as follows. QPSK maps (b0, b1) to
 (3 - 6 x b0, 3 - 6 x b1). 16-QAM maps (b0, b1) to I and (b2, b3) to Q, each
-pair by the level table 00 to 3, 01 to 1, 11 to -1, 10 to -3. 8-PSK maps
-v = b0 + 2 x b1 + 4 x b2 to the point number n below, and n to (I, Q).
+pair by the level table 00 to 3, 01 to 1, 11 to -1, 10 to -3, where the first
+digit is b0 for I and b2 for Q. 8-PSK maps v = b0 + 2 x b1 + 4 x b2 to the
+point number n below, and n to (I, Q).
 
 ====  ==  ==  ==  ==  ==  ==  ==  ==
 v     0   1   3   2   6   7   5   4
@@ -186,7 +193,9 @@ A lane is switched on by LANE_CTRL.ENABLE. The PN generator of an enabled lane
 first locks, which takes at most 33,000 cycles after alignment or after the
 enable reaches the core, whichever is later. The PN offset is taken when
 locking starts, so a new offset takes effect only when the lane has been
-switched off and on again and locks anew.
+switched off and on again and locks anew. A lane switched off before it is
+locked stops locking. Switched on again, it locks anew with the offset then
+in LANE_CTRL.
 
 Each slot n has a decision point in the cycle in which the lane's local time
 reads (n - 1, 2001, 0), with slot -1 meaning slot 15 of the previous period. A
@@ -265,7 +274,11 @@ Pages are returned on cb_credit_valid, cb_credit_lane and cb_credit_pages. A
 return is valid for one cycle and names a lane and a count from 1 to 32.
 When several lanes free pages in the same cycle, their returns are merged
 and sent in any order. Returns for one lane may be split or added together.
-Every freed page is returned within 4 x LANES + 16 cycles.
+While the scheduler keeps the credit rule above, every freed page is returned
+within 4 x LANES + 16 cycles, counted from the decision point that frees it,
+or for a dropped header as section 5.4 gives. A lane can owe at most 255
+pages, and pages owed beyond that are lost. A scheduler that keeps the rule
+never has more than 32 pages owed to a lane.
 
 5.3 Interlaces and decision points
 ----------------------------------
@@ -353,7 +366,9 @@ DROP_COUNT (or in BAD_LANE when cb_tdest is LANES or more):
 * a beat of kind 3
 
 The pages of a dropped header are returned as credits (PAGES of them, none
-for PAGES of 0, and PAGES modulo 64 as sent for a count over 32).
+for PAGES of 0, and PAGES modulo 64 as sent for a count over 32). While the
+scheduler keeps the credit rule, all of them return within the bound of
+section 5.2, counted from the cycle in which the port took the header.
 
 cb_tready is low during rst_n, while the time base is unaligned, and while a
 taken beat waits in the ingress skid buffer for the write buffer of its lane.
@@ -375,10 +390,11 @@ within the window is taken. When several words for one lane are taken in a
 window, the last one taken at or before the deadline is used for every chip
 of the burst. A word for lane k outside any window is dropped and counted in
 RPC_LATE. A transmitted burst whose window took no word repeats the last word
-taken and counts one in RPC_MISS. A word with rpc_lane of LANES or more is
-dropped and counted in BAD_RPC. A word at the deadline reaches the output
-register five cycles later, as its first MAC chip. Before alignment words are
-ignored. After rst_n the lane's word is zero.
+taken and counts one in RPC_MISS. Windows, RPC_LATE and the lane's last word
+follow the time base whether or not the lane transmits. A word with rpc_lane
+of LANES or more is dropped and counted in BAD_RPC. A word at the deadline
+reaches the output register five cycles later, as its first MAC chip. Before
+alignment words are ignored. After rst_n the lane's word is zero.
 
 7 Gain Table
 ============
@@ -391,12 +407,14 @@ set of gains. A write to a lane that already has one pending waits, with
 pready low, until the first is committed. A read of an entry that has a
 pending write returns the pending value.
 
-After rst_n, and after every commit, the lane reads its whole table once
-to total each gain column for the MAC sums. This pass takes 66 cycles of
-clk. A read of the lane's table that arrives during the pass waits, with
-pready low, until the pass ends. Every lane starts its pass in the cycle in
-which the core leaves reset, so a read issued at once after rst_n completes
-after the same time for every lane.
+After rst_n, and after every commit, the lane reads its whole table once to
+total each gain column for the MAC sums. This pass takes 66 cycles of clk. A
+read of the lane's table that arrives during the pass waits, with pready low,
+until the pass ends. The lane answers it in the next cycle, the answer reaches
+the crossing two clk cycles after the end of the pass, and pready rises on the
+third pclk edge after that. Every lane starts its pass in the cycle in which
+the core leaves reset, so a read issued at once after rst_n completes after
+the same time for every lane.
 
 The table is not reset. Neither rst_n nor presetn changes an entry, and a
 write still pending when rst_n is asserted is lost. After power-up an entry
@@ -407,12 +425,40 @@ the lane uses before it enables the lane.
 8 Registers
 ===========
 
-The APB3 slave decodes paddr[15:0]. Accesses are 32 bits wide. Every access
-except to ID crosses to the core clock, so pready is low for a few cycles of
-both clocks. An access to an unmapped address completes with PSLVERR, reads
-zero and writes nothing. While the core is in reset, accesses to core
-registers complete at once with PSLVERR, read zero and write nothing, also
-when the core comes out of reset between the setup and access phases.
+The APB3 slave decodes paddr[15:0]. Accesses are 32 bits wide. An access to ID
+has no wait states. Every other access crosses to the core clock and back, and
+has 4 wait states outside the lanes' registers and 5 or 6 within them. It has
+up to 2 more when its setup phase begins less than two pclk cycles after the
+previous such access completed. An access whose setup phase begins on the
+first pclk edge after presetn rises has one more, because the slave leaves
+reset on the second edge. An access therefore has at most 8 wait states,
+unless it is a GAIN access held as section 7 describes. An access to an
+unmapped address completes with PSLVERR, reads zero and writes nothing.
+
+While the core is in reset, accesses to core registers complete at once with
+PSLVERR, read zero and write nothing, also when the core comes out of reset
+between the setup and access phases. The pclk side learns through a
+synchronizer that the core has left reset, so an access whose setup phase
+begins on one of the first three pclk edges after rst_n rises can still end
+this way. An access that begins on a later edge is served.
+
+An access that a reset cuts ends as follows. A write is carried out whole or
+not at all, and software that must know reads the register back.
+
+=======  ====================================================================
+Reset    Outcome of a cut access
+=======  ====================================================================
+rst_n    An access still waiting for the core ends with PSLVERR. A GAIN
+         write committed before rst_n stays in the table, and one still
+         pending is lost (section 7). Every other register returns to its
+         reset value.
+presetn  The access is abandoned and the core withdraws it. A write is
+         carried out if it reached its register (for GAIN, the pending
+         register) before the withdrawal reached the core, and is dropped
+         otherwise. A GAIN write held behind a pending one is thus dropped,
+         and one in the pending register is committed as usual. The next
+         access does not wait for the cut one.
+=======  ====================================================================
 
 The global registers are listed below.
 
@@ -433,14 +479,18 @@ The registers of lane k start at 0x1000 + 0x200 x k.
 Offset  Name         Access  Contents
 ======  ===========  ======  =====================================================
 0x000   LANE_CTRL    R/W     bit 0 ENABLE, bits 24:16 PN offset, reset 0
-0x004   LANE_STATUS  R       bit 0 LOCKED, bit 1 ON (transmitting), bits 13:8
-                             free pages
+0x004   LANE_STATUS  R       bit 0 LOCKED, bit 1 ON (transmitting, changes at
+                             the lane's slot boundary), bits 13:8 free pages
 0x008   DROP_COUNT   R/W1C   dropped beats of this lane
 0x00C   RPC_LATE     R/W1C   RPC words outside the window
 0x010   RPC_MISS     R/W1C   bursts without a new RPC word
 0x100   GAIN[0..63]  R/W     at 0x100 + 4 x i, bits 7:0 RPC gain, bits 15:8
                              DRCLock gain, not reset
 ======  ===========  ======  =====================================================
+
+Bits that the tables do not name read zero, and writes to them are ignored. A
+write to ID, STATUS or LANE_STATUS completes without PSLVERR and changes
+nothing.
 
 Counters are 16 bits wide and stop at 0xFFFF. A write of any value clears a
 counter (W1C here means write to clear). When a clear and an increment come in

@@ -73,9 +73,10 @@ ingress, the RPC port, the core side of the APB slave, the output stage and
 each lane. A stage is one register, cleared at once by the synchronized reset
 and set one clk edge after it is released; it drives the reset of its unit
 alone. Every unit thus leaves reset in the same cycle, on the third clk edge
-after rst_n rises, and no reset net has to cross the die within one cycle:
-the synchronizer drives only the stages, and each stage only its own unit.
-In shift mode the stages are bypassed, as the synchronizers are.
+after rst_n rises, and takes its first input on the fourth. No reset net has
+to cross the die within one cycle: the synchronizer drives only the stages,
+and each stage only its own unit. In shift mode the stages are bypassed, as
+the synchronizers are.
 
 =======  ======  ==========================================================
 Reset    Domain  Effect of this reset alone
@@ -87,18 +88,27 @@ rst_n    clk     Lanes, packet stores, time base, ingress, RPC port and
                  in the access phase with PSLVERR. The APB slave keeps
                  running. Gain table contents are not reset.
 presetn  pclk    The APB slave and its side of the crossing return to idle.
-                 The core keeps transmitting with its configuration.
+                 A request in progress is withdrawn, the core side returns
+                 to idle and the lanes drop it (Invermere-FLM Interface,
+                 section 8). The core keeps transmitting with its
+                 configuration.
 =======  ======  ==========================================================
 
 Each reset must be held low for at least 200 ns. This covers the reset
 synchronizer of its own domain, the two-stage synchronizer that carries the
 core reset state into pclk, and one full request and acknowledge cycle of the
-crossing. The core reset stages add one clk cycle to the release of rst_n and
-nothing to its assertion, which reaches every stage asynchronously, so the
-minimum length stays 200 ns. The held address, write data and read data of the crossing are in
-neither reset, so a reset of one side in mid-transfer cannot corrupt a
-register of the other side. After rst_n rises, the core side ignores a
-request that was already raised before it has seen the request low once.
+crossing. For presetn it also covers the withdrawal of a request in progress.
+The request falls at once, and the core side sees it low after two clk edges.
+The core side returns to idle on the next edge (two edges from a finished
+access) and lowers cfg_valid, and the lanes drop the request one edge later.
+The pclk side sees the idle state after two pclk edges, so the withdrawal
+takes at most 4 x 9.688 + 2 x 20 = 79 ns. The core reset stages add one clk
+cycle to the release of rst_n and nothing to its assertion, which reaches
+every stage asynchronously, so the minimum length stays 200 ns. The held
+address, write data and read data of the crossing are in neither reset, so a
+reset of one side in mid-transfer cannot corrupt a register of the other side.
+After rst_n rises, the core side ignores a request that was already raised
+before it has seen the request low once.
 
 2.3 Modes
 ---------
