@@ -198,11 +198,13 @@ cfg_wdata[31:0]. cfg_valid rises with a request, stays high until the cycle
 after a responder's cfg_ack, and is then low for at least one cycle. Lane k
 responds to addresses 0x1000 + 0x200 x k to 0x11FF + 0x200 x k with a
 registered one-cycle cfg_ack, cfg_err and cfg_rdata[31:0], all zero when it
-does not respond, and answers each request exactly once. A gain write waits
-for the lane's pending register. The global registers are answered inside
-flm_apb, which also decodes unmapped addresses. flm_apb drives pilot_level[10:0]
-to every lane and collects the pulses sync_miss_pulse, bad_lane_pulse and
-bad_rpc_pulse.
+does not respond, and answers each request at most once. cfg_valid falls
+before the answer only when presetn withdraws the request. The lane then drops
+the request in the cycle after cfg_valid falls, answered or not, so a write is
+carried out whole or not at all. A gain write waits for the lane's pending
+register. The global registers are answered inside flm_apb, which also decodes
+unmapped addresses. flm_apb drives pilot_level[10:0] to every lane and
+collects the pulses sync_miss_pulse, bad_lane_pulse and bad_rpc_pulse.
 
 3.6 Inside a lane
 -----------------
