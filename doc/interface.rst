@@ -385,7 +385,8 @@ rpc_data carries the RPC bits (63:0) and DRCLock bits (127:64) of MAC indices
 The deadline of lane k for a burst whose first chip is PN chip m0 is cycle
 G = 84 x m0 + 79 + k at the port. The window for that burst opens in the cycle
 G = 84 x (m1 + 64) + k, where m1 is the first chip of the lane's previous
-burst, or at alignment for the first burst. A word for lane k at the port
+burst. The window for the first burst opens at the lane's alignment, in
+cycle G = k. A word for lane k at the port
 within the window is taken. When several words for one lane are taken in a
 window, the last one taken at or before the deadline is used for every chip
 of the burst. A word for lane k outside any window is dropped and counted in
