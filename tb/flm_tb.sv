@@ -187,6 +187,8 @@ module flm_tb;
   longint  apb_end_cycle;
   realtime apb_end_time;
   int      apb_wait_states;
+  localparam int APB_HANG_LIMIT = 40000;
+  int      apb_wait_limit = APB_HANG_LIMIT;
 
   // ==========================================================================
   // Reporting
@@ -557,8 +559,8 @@ module flm_tb;
           apb_state = APB_IDLE;
         end else if (pready !== 1'b0) begin
           fail($sformatf("pready is %b", pready));
-        end else if (apb_wait_states > 40000) begin
-          fail($sformatf("APB access to %h never completed", paddr));
+        end else if (apb_wait_states > apb_wait_limit) begin
+          fail($sformatf("APB access to %h still waiting after %0d pclk cycles", paddr, apb_wait_states));
           finish_run();
         end
       end

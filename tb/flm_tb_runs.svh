@@ -466,6 +466,118 @@
                    lanes * RELEASE_PHASES, real'(now_ps() - start_ps) / 1.0e6));
   endtask
 
+  // An access begun in the first pclk cycle after presetn enters the
+  // crossing two pclk edges later, as the slave leaves reset. A lane register
+  // answers within 8 clk edges of that and pready follows within 3 pclk
+  // edges, so the access sees at most 7 wait states. The limit allows one
+  // more. A crossing still held by the access that presetn cut takes longer.
+  localparam int RELEASE_WAIT_LIMIT = 8;
+
+  int release_waits[$];
+
+  // presetn for exactly its minimum length. It falls 1 ns before a pclk edge,
+  // and 200 ns is ten pclk periods, so the access that follows begins in the
+  // first pclk cycle after the release.
+  task automatic presetn_minimum();
+    @(posedge pclk);
+    #(pclk_period - 1.0);
+    presetn = 1'b0;
+    #(200.0);
+    presetn = 1'b1;
+  endtask
+
+  // A global register, a lane register or a gain entry (kind 0, 1 or 2),
+  // begun in the first pclk cycle after presetn, with its wait bounded
+  task automatic access_after_presetn(int kind, bit write, int k, int entry);
+    apb_wait_limit = RELEASE_WAIT_LIMIT;
+    case (kind)
+      0:
+        if (write)
+          write_pilot(256 + int'($urandom % 1500));
+        else
+          expect_read(REG_PILOT_LEVEL, pilot_value, 32'h7FF);
+      1:
+        if (write)
+          write_lane_ctrl(k, lane_ctrl_value[k][0], int'($urandom % 512));
+        else
+          expect_read(lane_address(k, LANE_CTRL), lane_ctrl_value[k], 32'h01FF_0001);
+      default:
+        if (write)
+          write_gain(k, entry, 16'($urandom));
+        else
+          expect_read(lane_address(k, GAIN_BASE + 16'(4 * entry)), {16'h0, model.gain_read(k, entry)}, 32'hFFFF);
+    endcase
+    apb_wait_limit = APB_HANG_LIMIT;
+    release_waits.push_back(apb_wait_states);
+  endtask
+
+  // A gain write just after lane k's window opening stays pending until the
+  // next opening, and a second write to the lane waits behind it. presetn
+  // cuts the second write 100 cycles into its wait, once before each kind of
+  // access, and a cut write never reaches the table.
+  task automatic presetn_behind_pending_write(int k, int pending_entry, int cut_entry);
+    longint b;
+    bit [15:0] pending_value;
+    bit [15:0] kept_value;
+
+    // Openings 160 chips apart, after the bursts at chips 400 and 560
+    b = 1;
+    while (model.lane[k].opening(b) < g_now() + 100)
+      b += 4;
+    pending_value = ~model.gain_read(k, pending_entry);
+    kept_value = model.gain_read(k, cut_entry);
+    wait_g(model.lane[k].opening(b) + 30);
+    write_gain(k, pending_entry, pending_value);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      fork
+        begin
+          bit error;
+          apb_write(lane_address(k, GAIN_BASE + 16'(4 * cut_entry)), {16'h0, ~kept_value}, error);
+          if (!apb_aborted)
+            fail($sformatf("lane %0d gain write behind a pending one completed before presetn", k));
+        end
+        begin
+          wait_cycles(100);
+          presetn_minimum();
+        end
+      join
+      access_after_presetn(kind, 1'b0, k, cut_entry);
+    end
+
+    // Pending write committed, cut write not carried out
+    wait_g(model.lane[k].opening(b + 1) + 1);
+    expect_read(lane_address(k, GAIN_BASE + 16'(4 * pending_entry)), {16'h0, pending_value}, 32'hFFFF);
+    expect_read(lane_address(k, GAIN_BASE + 16'(4 * cut_entry)), {16'h0, kept_value}, 32'hFFFF);
+  endtask
+
+  // Unaligned, a gain write commits at once and the lane then sums its table
+  // for 66 cycles. A read of the lane begun just after the write waits for
+  // that pass, and presetn cuts it, once before each kind of access.
+  task automatic presetn_during_totals_pass(int k, int entry);
+    for (int kind = 0; kind < 3; kind++) begin
+      write_gain(k, entry, 16'($urandom));
+      fork
+        begin
+          logic [31:0] data;
+          bit error;
+          apb_read(lane_address(k, GAIN_BASE + 16'(4 * entry)), data, error);
+          if (!apb_aborted)
+            fail($sformatf("lane %0d gain read during the totals pass completed before presetn", k));
+        end
+        begin
+          // Past the limit only a read held by the pass is still waiting
+          do
+            @(posedge pclk);
+          while (apb_busy && !(apb_state == APB_ACCESS && apb_wait_states >= RELEASE_WAIT_LIMIT));
+          presetn_minimum();
+        end
+      join
+      access_after_presetn(kind, 1'b1, k, entry);
+    end
+    expect_read(lane_address(k, GAIN_BASE + 16'(4 * entry)), {16'h0, model.gain_read(k, entry)}, 32'hFFFF);
+  endtask
+
   task automatic run_resets();
     bit [31:0] data;
     bit error;
@@ -542,6 +654,9 @@
                        data, error, apb_wait_states, id_wait + 1));
     end
 
+    // presetn while a gain write waits behind a pending one
+    presetn_behind_pending_write(1, 5, 9);
+
     // Chips go on being checked through the first slot
     wait_g(slot_start(1) + 140000);
 
@@ -574,6 +689,16 @@
     check_counters();
     check_all_gains("after rst_n alone");
     writes_around_core_return();
+
+    // presetn while a gain read waits for the totals pass
+    presetn_during_totals_pass(2, 17);
+    begin
+      string waits;
+      waits = "";
+      foreach (release_waits[n])
+        waits = {waits, $sformatf(" %0d", release_waits[n])};
+      note($sformatf("first accesses after presetn, wait states:%s", waits));
+    end
 
     // Across every cycle of a gain write, each reset alone at its minimum length
     for (int d = 0; d < 26; d++)
