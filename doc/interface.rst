@@ -455,10 +455,12 @@ rst_n    An access still waiting for the core ends with PSLVERR. A GAIN
          reset value.
 presetn  The access is abandoned and the core withdraws it. A write is
          carried out if it reached its register (for GAIN, the pending
-         register) before the withdrawal reached the core, and is dropped
-         otherwise. A GAIN write held behind a pending one is thus dropped,
-         and one in the pending register is committed as usual. The next
-         access does not wait for the cut one.
+         register) before the lanes drop it, four or five clk edges after
+         presetn falls, and is dropped otherwise. A GAIN write held behind
+         a pending one is therefore dropped unless the pending one is
+         committed within those edges, and a write in the pending register
+         is committed as usual. The next access does not wait for the cut
+         one.
 =======  ====================================================================
 
 The global registers are listed below.
