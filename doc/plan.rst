@@ -834,6 +834,9 @@ Free                       3.36 ns   of the 4.844 ns half period, at least 2 ns
                                      required
 =========================  ========  ===========================================
 
+Every path from a dout0 pin to its register on the final layout of each
+revision is held to the 2 ns reserve by the project's SRAM read check.
+
 The address, data and control inputs of the macro have a full period. The
 macro's 0.04 ns slew limit on its address and mask pins is met by no cell and
 is listed as a macro pin exception with that reason.
