@@ -33,20 +33,25 @@ V01    hand-off views of R05's layout, their checks, and an IR-drop
 R30    routed layout of commit ``ea033c7``, on the frozen outline
 E06    revision B, made by the ECO script on R30's database
 S08    whole sign-off of R30, and S09 that of E06 (run record R17)
-R35    routed layout of commit ``5c20822``, the current base revision,
-       with the pipelined core reset and the clock-slew stage
+R35    routed layout of commit ``5c20822``, with the pipelined core
+       reset and the clock-slew stage
 E09    revision B, made by the ECO script on R35's database
 S12    whole sign-off of R35, and S13 that of E09 (run record R32)
-R49    routed layout of commit ``dc36626``, the current base revision,
-       with the lane time decoded a cycle ahead and the strips held to
-       their own units
+R49    routed layout of commit ``dc36626``, with the lane time decoded a
+       cycle ahead and the strips held to their own units
 E10    revision B, made by the ECO script on R49's database
 S14    whole sign-off of R49, and S15 that of E10 (run record R36)
+R50    routed layout of commit ``22beed1``, the current base revision,
+       with presetn returning the APB crossing to idle
+E11    revision B, made by the ECO script on R50's database
+S16    whole sign-off of R50, and S17 that of E11 (run record R50)
 =====  ===============================================================
 
-Both revisions of the current layout are signed off (S14 and S15) and form
-release 1.1; release 1.0 (S12 and S13 on R35 and E09) is superseded.
-Section 12 lists what remains open.
+The two revisions of the current layout, R50 and E11, form release 1.2. It
+supersedes release 1.1 (R49 and E10, signed off by S14 and S15) and release
+1.0 (S12 and S13 on R35 and E09). The sign-offs of release 1.2 are S16 and
+S17. Until they end, the figures that only sign-off gives are those of S14
+and S15. Section 12 lists what remains open.
 
 2 Revisions
 ===========
@@ -66,9 +71,9 @@ Chip output budget       3.9 ns                      5.33 ns
 Pass-through budget      3.9 ns                      4.85 ns
 Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.sdc
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
-Layout                   R49                         E10
-Changed instances        none                        1,381 (1.22%), at most 3%
-Sign-off                 S14, SIGNOFF PASS           S15, SIGNOFF PASS
+Layout                   R50                         E11
+Changed instances        none                        1,236 (1.10%), at most 3%
+Sign-off                 S16                         S17
 =======================  ==========================  ===================================
 
 3 Views
@@ -136,29 +141,29 @@ chip's met5 must reach through it to abut the straps.
 ======
 
 The pins lie on the edges below. Positions are in die coordinates from the
-south-west corner, along the edge (R49).
+south-west corner, along the edge (R50).
 
 =====  =====  =====  ==================================================
 Edge   Layer  Pins   Contents
 =====  =====  =====  ==================================================
-North  met2   309    RPC port (rpc_*) at x = 1,148.39 to 1,726.15 um,
+North  met2   309    RPC port (rpc_*) at x = 1,283.63 to 1,726.15 um,
                      clk at 1,746.39 um, rst_n at 1,750.99 um, coded
-                     bits and side band (cb_*) at 1,778.59 to
-                     2,065.63 um, APB3 with pclk and presetn at
-                     2,086.79 to 2,544.95 um
+                     bits and side band (cb_*) at 1,766.63 to
+                     1,856.79 um, APB3 with pclk and presetn at
+                     2,086.79 to 2,545.87 um
 South  met2   193    chip_data of lane k in one band of 24 pins, lanes
-                     0 and 1 at 90.39 to 191.59 um, 2 and 3 at
-                     964.39 to 1,065.59 um, 4 and 5 at 1,886.23 to
-                     1,987.43 um, 6 and 7 at 2,848.55 to 2,949.75 um,
+                     0 and 1 at 41.63 to 142.83 um, 2 and 3 at
+                     975.43 to 1,113.43 um, 4 and 5 at 1,886.23 to
+                     1,987.43 um, 6 and 7 at 2,897.31 to 2,949.75 um,
                      then chip_strobe at 3,008.63 um
 West   met3   170    samp_in[159:0] at y = 11.22 to 239.70 um, scan_in,
-                     scan_en and scan_mode at 673.54 to 1,161.78 um
+                     scan_en and scan_mode at 673.54 to 1,167.22 um
 East   met3   168    samp_out[159:0] at y = 11.22 to 239.70 um (base),
-                     scan_out at 861.22 to 872.10 um
+                     scan_out at 857.14 to 869.38 um
 =====  =====  =====  ==================================================
 
 The south edge keeps a window from x = 2,338.52 to 2,838.52 um free of pins
-in the base revision (R49, revision B window check). Revision B places
+in the base revision (R50, revision B window check). Revision B places
 samp_out there, so the chip's demodulator routes should approach the block
 from the south in that revision. Its edges differ from the base as follows.
 
@@ -166,7 +171,7 @@ from the south in that revision. Its edges differ from the base as follows.
 Edge   Layer  Pins   Contents in revision B
 =====  =====  =====  ==================================================
 South  met2   353    as in the base, and samp_out[159:0] in the window
-                     at x = 2,340.71 to 2,836.59 um in bit order (E10)
+                     at x = 2,340.71 to 2,836.59 um in bit order (E11)
 East   met3   8      scan_out only
 =====  =====  =====  ==================================================
 
@@ -174,12 +179,12 @@ East   met3   8      scan_out only
 ========
 
 The two clocks are asynchronous to each other (Invermere-FLM Specification,
-section 2.1). They are as follows.
+section 2.1). They are as follows (sinks of R50, clock check).
 
 =====  ==================  =========  ============================================
 Pin    func                shift      Sinks
 =====  ==================  =========  ============================================
-clk    9.688 ns            40 ns      24,417 flip-flops and the eight SRAMs,
+clk    9.688 ns            40 ns      24,497 flip-flops and the eight SRAMs,
        (103.2192 MHz)                 through a balanced tree from the north
                                       edge with one level of clock gating
 pclk   20 ns (50 MHz)      40 ns      86 flip-flops of the APB3 slave, local
@@ -208,16 +213,16 @@ pclk   revision B  0.813 ns      0.459 ns      0.313 ns      S15
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
-clock tree paths, without on-chip variation, as follows (views of R49 and
-E10, which agree to 3 ps, since the ECO keeps the clock tree). The values
+clock tree paths, without on-chip variation, as follows (views of R50 and
+E11, which agree to 3 ps, since the ECO keeps the clock tree). The values
 at 0.3 ns are interpolated in the tables, as a timer does.
 
 =====  =========  ============  ============  ============  ============
 Clock  Slew       ss, earliest  ss, latest    ff, earliest  ff, latest
 =====  =========  ============  ============  ============  ============
-clk    0 ns       3.647 ns      4.079 ns      1.314 ns      1.483 ns
-clk    0.3 ns     3.780 ns      4.212 ns      1.371 ns      1.540 ns
-pclk   0 ns       0.637 ns      0.650 ns      0.249 ns      0.254 ns
+clk    0 ns       3.586 ns      3.960 ns      1.292 ns      1.446 ns
+clk    0.3 ns     3.719 ns      4.092 ns      1.349 ns      1.504 ns
+pclk   0 ns       0.625 ns      0.636 ns      0.245 ns      0.249 ns
 =====  =========  ============  ============  ============  ============
 
 The tree stands against its limits as follows, at ss_100C_1v60. It is the
@@ -227,9 +232,9 @@ unchanged.
 =========================================  ========  ========  =====
 Quantity                                   Limit     Measured  Run
 =========================================  ========  ========  =====
-clk insertion delay, latest register with  4.5 ns    4.395 ns  R49
+clk insertion delay, latest register with  4.5 ns    4.268 ns  R50
 5% late derate
-clk spread of the register arrivals        0.6 ns    0.454 ns  R49
+clk spread of the register arrivals        0.6 ns    0.392 ns  R50
 Port register arrival against the mean     0.5 ns    0.169 ns  S14
 =========================================  ========  ========  =====
 
@@ -369,7 +374,7 @@ shift  1        1          both clocks at 25 MHz, resets act from their
 
 There are eight chains, each from scan_in[k] to scan_out[k]. No chain mixes
 clk and pclk flip-flops, so none needs a lockup latch. The chains are as
-follows (R49, stitch report).
+follows (R50, stitch report).
 
 =============  =====  ======
 Chains         Clock  Length
@@ -435,10 +440,10 @@ samp_in[159:0] reaches samp_out[159:0] through exactly two register stages
 of clk, so samp_out in cycle t + 2 equals samp_in in cycle t. The stages have
 no reset, and samp_out is unknown for two cycles after clk starts
 (Invermere-FLM Interface, section 9). The specification plans the two
-stages at one third and two thirds of the core width. In R35 both stood in
-the south strip between x = 1,427 and 3,080 um, so each samp_in bit ran
-1.4 to 3.1 mm from its pin to the first stage; R49's were not measured. The
-port budgets of section 6 are met all the same (S14, S15).
+stages at one third and two thirds of the core width. In R50 both stand in
+the south strip between x = 37 and 3,231 um, so each samp_in bit runs
+0.04 to 3.2 mm from its pin to the first stage. The port budgets of
+section 6 are met all the same (S14, S15).
 
 11 Scheduler and Software
 =========================
@@ -488,7 +493,7 @@ Item                                State
 Setup margin                        +0.023 ns in S14, on the reset assertion
                                     into the output stage (shift) and the RPC
                                     bus into lane 6 (func, +0.028 ns)
-Clock insertion delay               within its limit, 0.40 ns over the 4.0 ns
+Clock insertion delay               within its limit, 0.27 ns over the 4.0 ns
                                     budget (section 5.1)
 SRAM timing and power               typical view only, so the Liberty models and the
                                     power figures are estimates
