@@ -49,9 +49,8 @@ S16    whole sign-off of R50, and S17 that of E11 (run record R50)
 
 The two revisions of the current layout, R50 and E11, form release 1.2. It
 supersedes release 1.1 (R49 and E10, signed off by S14 and S15) and release
-1.0 (S12 and S13 on R35 and E09). The sign-offs of release 1.2 are S16 and
-S17. Until they end, the figures that only sign-off gives are those of S14
-and S15. Section 12 lists what remains open.
+1.0 (S12 and S13 on R35 and E09). S16 signs off R50 and S17 signs off E11,
+both with SIGNOFF PASS. Section 12 lists what remains open.
 
 2 Revisions
 ===========
@@ -73,7 +72,7 @@ Functional SDC           constraints/flm_func.sdc    constraints/flm_revb_func.s
 Shift SDC                constraints/flm_shift.sdc   constraints/flm_revb_shift.sdc
 Layout                   R50                         E11
 Changed instances        none                        1,236 (1.10%), at most 3%
-Sign-off                 S16                         S17
+Sign-off                 S16, SIGNOFF PASS           S17, SIGNOFF PASS
 =======================  ==========================  ===================================
 
 3 Views
@@ -199,17 +198,17 @@ block's registers. The chip's tree must therefore deliver clk to the block's
 pin earlier than to the chip's own sinks by that mean, and likewise pclk.
 The mean latency, midway between the early and late arrival with 5% on-chip
 variation, is the figure that sign-off prints at its end. Earlier figures
-(S02 on R05, S08 on R30, S12 and S13 on release 1.0) no longer hold, since
-the tree was rebuilt.
+(S02 on R05, S08 on R30, S12 and S13 on release 1.0, S14 and S15 on
+release 1.1) no longer hold, since the tree was rebuilt.
 Revision B keeps the base's clock tree.
 
 =====  ==========  ============  ============  ============  =====
 Clock  Revision    ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95  Run
 =====  ==========  ============  ============  ============  =====
-clk    base        3.865 ns      2.150 ns      1.434 ns      S14
-pclk   base        0.813 ns      0.459 ns      0.313 ns      S14
-clk    revision B  3.863 ns      2.149 ns      1.434 ns      S15
-pclk   revision B  0.813 ns      0.459 ns      0.313 ns      S15
+clk    base        3.748 ns      2.084 ns      1.391 ns      S16
+pclk   base        0.764 ns      0.436 ns      0.299 ns      S16
+clk    revision B  3.749 ns      2.084 ns      1.391 ns      S17
+pclk   revision B  0.764 ns      0.436 ns      0.299 ns      S17
 =====  ==========  ============  ============  ============  =====
 
 The Liberty models of both revisions carry the spread of the latency as
@@ -235,7 +234,7 @@ Quantity                                   Limit     Measured  Run
 clk insertion delay, latest register with  4.5 ns    4.268 ns  R50
 5% late derate
 clk spread of the register arrivals        0.6 ns    0.392 ns  R50
-Port register arrival against the mean     0.5 ns    0.169 ns  S14
+Port register arrival against the mean     0.5 ns    0.254 ns  S16
 =========================================  ========  ========  =====
 
 The first two figures come from the project's clock check, the third from
@@ -272,8 +271,8 @@ slack over both modes is as follows.
 ==========  ===================  ===================  =====
 Revision    Setup, ss_100C_1v60  Hold, ff_n40C_1v95   Run
 ==========  ===================  ===================  =====
-base        +0.023 ns            +0.094 ns            S14
-revision B  +0.046 ns            +0.094 ns            S15
+base        +0.246 ns            +0.100 ns            S16
+revision B  +0.104 ns            +0.100 ns            S17
 ==========  ===================  ===================  =====
 
 6.1 Values at the pins
@@ -390,14 +389,14 @@ Chains         Clock  Length
 The supplies are vccd1 and vssd1. Their pins are the block's horizontal met5
 straps, 1.60 um wide and 3,481.74 um long, 35 of each supply at a pitch of
 50 um. The chip grid can join them only at their west and east ends, since
-met5 is the top metal. The block's power is as follows (S14, sustained
+met5 is the top metal. The block's power is as follows (S16, sustained
 workload, tt_025C_1v80).
 
 ===============  ========
 Part             Power
 ===============  ========
-Total            188.3 mW
-Clock            55.7 mW
+Total            186.4 mW
+Clock            53.6 mW
 Eight SRAMs      54.9 mW
 Leakage          0.14 mW
 ===============  ========
@@ -410,7 +409,7 @@ depends on where its straps are fed, as follows.
 ===========================================  =========  =========  =====
 Feed                                         vccd1      vssd1      Run
 ===========================================  =========  =========  =====
-every strap held along its length,           0.86 mV    0.93 mV    S14
+every strap held along its length,           0.86 mV    0.93 mV    S16
 workload power
 both ends of every strap, 358 mW at          45.9 mV    45.1 mV    V01
 activity 0.1 (ss_100C_1v60)
@@ -443,7 +442,7 @@ no reset, and samp_out is unknown for two cycles after clk starts
 stages at one third and two thirds of the core width. In R50 both stand in
 the south strip between x = 37 and 3,231 um, so each samp_in bit runs
 0.04 to 3.2 mm from its pin to the first stage. The port budgets of
-section 6 are met all the same (S14, S15).
+section 6 are met all the same (S16, S17).
 
 11 Scheduler and Software
 =========================
@@ -490,9 +489,6 @@ The items below are open. Each will change a figure of these notes.
 ==================================  =================================================
 Item                                State
 ==================================  =================================================
-Setup margin                        +0.023 ns in S14, on the reset assertion
-                                    into the output stage (shift) and the RPC
-                                    bus into lane 6 (func, +0.028 ns)
 Clock insertion delay               within its limit, 0.27 ns over the 4.0 ns
                                     budget (section 5.1)
 SRAM timing and power               typical view only, so the Liberty models and the

@@ -80,6 +80,8 @@ R47    0f8d41f     GDS          -0.510 ns   -1.743 ns   +0.051 ns   4,420       
 R48    7d9d639     GDS          +0.081 ns   0           +0.091 ns   2,309        0      6.118 mm2   r36_stagger_predecode
 R49    dc36626     GDS          +0.082 ns   0           +0.091 ns   2,309        0      6.118 mm2   r36_stagger_predecode
 E10    dc36626     GDS (ECO)    +0.100 ns   0           +0.086 ns   not read     0      6.118 mm2   r36_stagger_predecode
+R50    22beed1     GDS          +0.046 ns   0           +0.107 ns   4,118        0      6.118 mm2   r50_presetn_withdrawal
+E11    22beed1     GDS (ECO)    +0.028 ns   0           +0.107 ns   not read     0      6.118 mm2   r50_presetn_withdrawal
 =====  ==========  ===========  ==========  ==========  ==========  ===========  =====  ==========  =====================
 
 R03's slack is with placement parasitics on R02's placement, for the 0.45 ns
@@ -109,7 +111,9 @@ off it; R40, R41, R43 and R45 at 7 threads. Where the stage is the clock
 tree, global routing stopped (GRT-0116) and the slack is that after the
 tree, and the overflow that of the stopped global route. R49 restarts R48
 from its clock-slew stage and shares its global route; E10 is the ECO on
-R49.
+R49. R50 ran from an empty build folder in a checkout of ``22beed1``, and
+make signoff in a clean clone of ``ce652b3`` (run record R50, section 6)
+made it again, to the same final DEF and netlist; E11 is the ECO on R50.
 
 The sign-off runs are listed below.
 
@@ -193,4 +197,19 @@ S14    R49         all       PASS: 29 checks PASS, DRC, LVS, slack, clocks,  r36
 S15    E10         all,      PASS: 30 checks PASS, frozen, DRC, LVS, slack,  r36_stagger_predecode
                    revision  clocks, gatesim and mutants among them; setup
                    B         +0.046 ns, hold +0.094 ns; figures recorded
+P01    R50         partial   PARTIAL: slack and electrical PASS; setup       r50_presetn_withdrawal
+                             +0.246 ns, hold +0.100 ns
+P02    R50         partial   PARTIAL: size, sdc, slack, power, routing,      r50_presetn_withdrawal
+                             exceptions and constrained PASS; figures
+                             recorded
+P03    E11         partial,  PARTIAL: as P02                                 r50_presetn_withdrawal
+                   revision
+                   B
+S16    R50         all       PASS: 30 checks PASS, DRC, LVS, slack, clocks,  r50_presetn_withdrawal
+                             gatesim, rtl, mutants and record among them;
+                             setup +0.246 ns, hold +0.100 ns; make signoff
+                             in a clean clone
+S17    E11         all,      PASS: 31 checks PASS, frozen, DRC, LVS, slack,  r50_presetn_withdrawal
+                   revision  clocks, mutants and record among them; setup
+                   B         +0.104 ns, hold +0.100 ns; make signoff
 =====  ==========  ========  ==============================================  =====================
